@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added rows
-R13 to R18. Each row gives the failing case, its severity, the fix now in
+R13 to R18, and the widened west column (R24) was reviewed again in rows
+R25 to R27. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. A test named here
 that does not exist yet, or does not pass yet, is listed in the README's
 open items.
@@ -219,8 +220,49 @@ open items.
        beside it; with the column kept free of logic, 573 overflows remained
        after one pass and the route did not converge.
      - high
-     - Open. The column is a soft placement blockage above the clock
-       controller's corner. A trial with a column of 60.48 um left 5
-       overflows, all in the spine, so the column widens and the outline is
-       derived again in the next run; the change needs this review again.
-     - run 5 (global route of the top, and its trial with a wider column)
+     - The column is 60.48 um (126 sites) and a soft placement blockage
+       above the clock controller's corner, so the trunk buffers, which are
+       placed by script, and the port nets have it to themselves. A trial
+       with this column left 5 overflows after global routing, all in the
+       spine. The outline was derived again from it, and the change was
+       reviewed again (rows R25 to R27).
+     - run 6 (global route of the top)
+   * - R25
+     - At the plan's growth of 1.2 the widened outline gives the top
+       1,232,726 um2 of free area for 632,129 um2 of cells, 51.3%, which is
+       outside 54% within 2 points.
+     - high
+     - The derivation keeps the lane at 52% exactly and gives the top what
+       the 2:1 outline leaves, in steps of one lane row (31,556 um2 of top
+       area). The top grew by 1.24 to its clock tree in run 5, not by 1.2,
+       which puts it near 53% before routing repair, so the outline stands
+       and the final figure decides. Should the final top fall below 52%,
+       the lanes take two more rows and the spine four fewer (lane 242
+       rows, spine 268.38 um), which gives the top 54.1% at a growth of 1.2
+       on the same die.
+     - ``check_floorplan.py --final`` on run 6
+   * - R26
+     - The specification said that the 2:1 outline fixes the spine and that
+       the lane height is chosen for the free area closest to the target,
+       but a die 4,264.32 um wide gives a 2:1 spine of 287.52 um and not
+       283.50 um, and it stated no ratio tolerance or side margins.
+     - medium
+     - The specification now states the rule as the script applies it. For
+       each lane height in whole rows, the lane's width follows from its
+       core area, the spine takes whole rows that bring the die within
+       0.005 of 2:1, and the shape whose top free area comes closest to the
+       target is taken. The lane margins are 7.56 um north and south and
+       5.28 um east and west.
+     - ``scripts/derive_floorplan.py`` against the settings of both levels
+   * - R27
+     - The channel (54,896 um2) holds no cells, and the column south of the
+       spine holds only the trunk and the controller, but both count in the
+       top's free area. The spine and the column's north part then carry
+       the logic at about 56% where the top as a whole reads 51%.
+     - medium
+     - The utilization definition of the plan stands, and the specification
+       now says which regions take logic (the spine and the column beside
+       lane 2). Global routing of the spine is the test that the density
+       there is routable; the trial with the wider column left 5
+       overflows in the spine, at the east edge of the parameter memory.
+     - run 6 (global route of the top)

@@ -695,9 +695,13 @@ Floorplan
 
 The top is a 2:1 rectangle. The lanes form a 2x2 array with a horizontal
 spine of top logic between the rows and a vertical channel of at most 30 um
-between the columns. A column of top rows about 30 um wide runs along the
+between the columns. A column of top rows 60.48 um wide runs along the
 west edge from the south edge to the spine for the clock trunk and the south
-ports.
+ports. It holds no logic above the clock controller's corner, so its tracks
+serve the trunk and the port nets alone. A column of about 30 um (63 sites)
+left the port nets and the trunk some 130 vertical tracks, too few for about
+100 port nets and the trunk, and the top's global route did not converge
+(review row R24).
 
 * ``u_lane0`` bottom left (R0), ``u_lane1`` bottom right (MY), ``u_lane2``
   top left (MX), ``u_lane3`` top right (R180). Each lane's own north edge
@@ -731,25 +735,35 @@ P = 3, so smaller values were not synthesized. The first synthesis gave
 29,704 of the top's own against 12,000, with 4,923 and 8,210 flops. The top's
 chains would then have been 65% longer than a lane's, so the region state
 moved into the lanes and the merger's queues were shared (review row R19).
-The design now synthesizes to 27,760 cells and 5,556 flops a lane and
+The design now synthesizes to 28,118 cells and 5,593 flops a lane and
 25,481 cells and 5,498 flops at the top. ``scripts/derive_floorplan.py``
 takes the outline from the two synthesized netlists:
 
-* Lane: scanned area 550,514 um2, so 1.2 x 550,514 / 0.52 = 1,270,417 um2 of
-  free core plus 601,505 um2 of SRAM. A core of 2,080.80 x 899.64 um holds
-  it, and the outline is 2,091.36 x 914.76 um with a margin of two rows.
+* Lane: scanned area 555,372 um2, so 1.2 x 555,372 / 0.52 = 1,281,629 um2 of
+  free core plus 601,505 um2 of SRAM. A core of 2,076.48 x 907.20 um holds
+  it, and the outline is 2,087.04 x 922.32 um with margins of 7.56 um (two
+  rows) north and south and 5.28 um east and west.
 * Top: scanned area 526,774 um2, so 1,170,608 um2 of free area at 54%. The
-  die width is the west column (30.24 um), two lanes and the channel
-  between them; the 2:1 outline then fixes the spine at 287.28 um, and the
-  lane height was chosen in whole rows so that the free area comes closest
-  to the target. The die is 4,238.40 x 2,116.80 um (ratio 2.002) and the
-  channel 25.44 um.
+  die width is the west column (60.48 um), two lanes and the channel
+  between them. For each lane height in whole rows the lane's width follows
+  from its core area, the spine takes whole rows that bring the die within
+  0.005 of 2:1, and the shape whose top free area comes closest to the
+  target is taken. The die is 4,264.32 x 2,128.14 um (ratio 2.004) and the
+  channel 29.76 um. The outline leaves the top 1,232,726 um2 of free area,
+  5% more than the target, because the lane's height moves in whole rows
+  and the channel must stay under 30 um. The top is expected at 51% with
+  the growth of 1.2, and at about 53% with the growth of 1.24 that run 5
+  showed up to the clock tree (review row R25).
+* Top logic is placed in the spine and in the column beside lane 2. The
+  channel holds no cells, and the column south of the spine holds only the
+  clock controller and the trunk, yet both count in the free area as the
+  utilization is defined (review row R27).
 * The lanes' TopMetal1 straps have a pitch of 30.24 um, centred on the
   lane, and the east lanes sit a whole number of pitches from the west
   ones, so the top's own TopMetal1 straps fall between the lane straps in
   both columns.
 
-These figures come from run 2 and move with the RTL. The outline is locked
+These figures come from run 6 (RTL of commit 54de168) and move with the RTL. The outline is locked
 only after the first routed pass.
 
 Power

@@ -7,7 +7,7 @@ import count_cells
 LANE_UTILIZATION = 0.52
 TOP_UTILIZATION = 0.54
 GROWTH = 1.2                      # scan, clock tree and repair on top of the synthesized area
-WEST_COLUMN = 30.24               # top rows along the west edge, 63 sites
+WEST_COLUMN = 60.48               # top rows along the west edge, 126 sites (review row R24)
 CHANNEL_LIMIT = 30.0              # plain channel between the lane columns
 STRAP_PITCH = 30.24               # TopMetal1 pitch shared by the lane and the top, 63 sites
 MINIMUM_SPINE = 150.0             # a table memory and its keep-outs

@@ -3,6 +3,9 @@ design = "designs/drm_lane.json"
 
 [vars]
 build = "build"
+power_run = "test=workload"
+power_from = "full_load_start_ns"
+power_to = "full_load_end_ns"
 
 [files]
 synth = "$build/drm_lane/1_synth.v"
@@ -31,6 +34,13 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Power is taken over the workload's full-load window. The MBIST load is read
+# with -D power_run=test=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns.
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -3,6 +3,9 @@ design = "design.json"
 
 [vars]
 build = "build"
+power_run = "test=workload"
+power_from = "full_load_start_ns"
+power_to = "full_load_end_ns"
 lane = "build/drm_lane/views_11_eco"
 
 [files]
@@ -26,11 +29,16 @@ sdc = ["constraints/drm_top/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/drm_top/mbist.sdc"]
 
+# Power is taken over the workload's full-load window. The MBIST load is read
+# with -D power_run=test=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns.
 [power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 # Five supply taps per rail on the northmost TopMetal2 straps, at a tenth,
 # three tenths, half, seven tenths and nine tenths of the die width.
-sources.VDD = [["TopMetal2", 423.84, 2065.0], ["TopMetal2", 1271.52, 2065.0], ["TopMetal2", 2119.2, 2065.0], ["TopMetal2", 2966.88, 2065.0], ["TopMetal2", 3814.56, 2065.0]]
-sources.VSS = [["TopMetal2", 423.84, 2050.0], ["TopMetal2", 1271.52, 2050.0], ["TopMetal2", 2119.2, 2050.0], ["TopMetal2", 2966.88, 2050.0], ["TopMetal2", 3814.56, 2050.0]]
+sources.VDD = [["TopMetal2", 426.43, 2065.0], ["TopMetal2", 1279.3, 2065.0], ["TopMetal2", 2132.16, 2065.0], ["TopMetal2", 2985.02, 2065.0], ["TopMetal2", 3837.89, 2065.0]]
+sources.VSS = [["TopMetal2", 426.43, 2050.0], ["TopMetal2", 1279.3, 2050.0], ["TopMetal2", 2132.16, 2050.0], ["TopMetal2", 2985.02, 2050.0], ["TopMetal2", 3837.89, 2050.0]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

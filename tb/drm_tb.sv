@@ -2162,9 +2162,11 @@ module drm_tb;
     // start and poll
     ready_high_cycles.delete();
     mbist_watch = 1'b1;
+    $display("FIGURE mbist_start_ns %0d", $rtoi($realtime));
     mbist_start();
     start_cycle = tap_update_cycle;
     mbist_wait_done(status_word);
+    $display("FIGURE mbist_end_ns %0d", $rtoi($realtime));
     mbist_watch = 1'b0;
     taken = int'(status_word[31:19]);
     $display("FIGURE mbist_cycles %0d", taken);

@@ -6,8 +6,8 @@ set block_views {}
 
 # FLOORPLAN
 # Core size comes from scripts/derive_floorplan.py: scanned synthesis area times 1.2 at 52% of the core less the macros.
-set core_width 2080.80
-set core_height 899.64
+set core_width 2076.48
+set core_height 907.20
 set core_margin_x 5.28
 set core_margin_y 7.56
 set macro_keepout 15.0

@@ -78,10 +78,10 @@ foreach {bottom top} [list 0 $lane_height $spine_top $die_height] {
 }
 
 # WEST COLUMN
-# The column carries the clock trunk and the nets of the south-edge ports up to the spine. With logic
-# placed in it, 186 nets had to leave a column of about 130 vertical tracks and global routing
-# overflowed into the lane beside it (run 5). Global placement keeps out of it above the clock
-# controller's corner; trunk and port buffers may still be legalized into it.
+# The column carries the clock trunk and the nets of the south-edge ports up to the spine. At half
+# this width, with logic placed in it, global routing overflowed into the lane beside it (run 5).
+# Global placement keeps out of it above the clock controller's corner, and trunk and port buffers
+# may still be legalized into it.
 set column_blockage [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $controller_corner] \
     [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $lane_height]]
 $column_blockage setSoft

@@ -9,9 +9,9 @@ set block_views [list [dict create slow $lane_views/drm_lane_slow.lib typical $l
 # FLOORPLAN
 # The spine height comes from scripts/derive_floorplan.py: scanned synthesis area times 1.2 at 54% of
 # the die less the lanes and macros, with the lane's shape chosen to make the die 2:1.
-set spine_height 287.28
-set west_column 30.24
-set lane_channel 25.44
+set spine_height 283.50
+set west_column 60.48
+set lane_channel 29.76
 set macro_keepout 15.0
 set lane_keepout 1.92
 
@@ -72,8 +72,9 @@ set hold_buffer_percent 10
 
 # GLOBAL ROUTE
 # The lane's shares left the spine's middle and the south-edge ports of the west column short of tracks
-# (6,486 overflows after the first pass, run 5); these left 573.
-set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# (6,486 overflows after the first pass, run 5). With the wider column and 0.1 above Metal3, 13 were left
+# on Metal5 at the east edge of the parameter memory, and the router asked for 0.06 there.
+set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
 # ECO
 set eco_slew_margin 20
