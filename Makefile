@@ -16,7 +16,7 @@ LANE_RTL := $(call design_files,designs/drm_lane.json)
 TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
-	signoff signoff-lane signoff-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
+	signoff signoff-lane signoff-top power-mbist-lane power-mbist-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
 	early-lane early-top ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -171,13 +171,23 @@ early-top: $(TOP)/1_synth.v $(LANE_VIEWS)
 # SIGN-OFF
 # Each level is signed off in full on its routed database and GDS; the top's run reads the lane's
 # verdict. make -k signoff goes on past a failing level, so that every result is on record.
-signoff: signoff-lane signoff-top gatesim gatesim-bad-inputs phys-checks phys-bad-inputs
+signoff: signoff-lane signoff-top power-mbist-lane power-mbist-top gatesim gatesim-bad-inputs phys-checks phys-bad-inputs
 
 signoff-lane: $(LANE)/11_eco.odb $(LANE)/final.gds
 	signoff run signoff/drm_lane.toml -D build=$(BUILD) --out $(BUILD)/signoff/drm_lane
 
 signoff-top: $(TOP)/11_eco.odb $(TOP)/final.gds $(LANE_VIEWS)
 	signoff run signoff/drm_top.toml -D build=$(BUILD) -D lane=$(LANE_VIEW_DIR) --out $(BUILD)/signoff/drm_top
+
+# The other load: power and IR drop with MBIST running on all 18 macros, over the bench's MBIST window.
+MBIST_LOAD := -D power_run=test=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns
+
+power-mbist-lane: $(LANE)/11_eco.odb $(LANE)/final.gds
+	signoff run signoff/drm_lane.toml -D build=$(BUILD) $(MBIST_LOAD) --only power,ir --out $(BUILD)/signoff/drm_lane.mbist
+
+power-mbist-top: $(TOP)/11_eco.odb $(TOP)/final.gds $(LANE_VIEWS) power-mbist-lane
+	signoff run signoff/drm_top.toml -D build=$(BUILD) -D lane=$(LANE_VIEW_DIR) $(MBIST_LOAD) \
+		-D lane_report=$(BUILD)/signoff/drm_lane.mbist/report.json --only power,ir --out $(BUILD)/signoff/drm_top.mbist
 
 # GATE-LEVEL SIMULATION
 # The scripts take a database or a netlist of each level and read the chain files beside it.

@@ -44,9 +44,9 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-
+# Rounded to the database unit, so that a cell that only abuts a keep-out is not counted inside it.
 def grow(area, margin):
-    return (area[0] - margin, area[1] - margin, area[2] + margin, area[3] + margin)
+    return tuple(round(value, 3) for value in (area[0] - margin, area[1] - margin, area[2] + margin, area[3] + margin))
 
 
 # UTILIZATION

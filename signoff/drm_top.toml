@@ -7,6 +7,7 @@ power_run = "test=workload"
 power_from = "full_load_start_ns"
 power_to = "full_load_end_ns"
 lane = "build/drm_lane/views_11_eco"
+lane_report = "$build/signoff/drm_lane/report.json"
 
 [files]
 synth = "$build/drm_top/1_synth.v"
@@ -30,7 +31,8 @@ name = "mbist"
 sdc = ["constraints/drm_top/mbist.sdc"]
 
 # Power is taken over the workload's full-load window. The MBIST load is read
-# with -D power_run=test=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns.
+# with -D power_run=test=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns,
+# and the lanes' power then comes from their own MBIST run (lane_report).
 [power]
 workload = "$power_run"
 from_ns = "$power_from"
@@ -57,6 +59,7 @@ name = "drm_lane"
 lef = "$lane/drm_lane.lef"
 gds = "$build/drm_lane/final.gds"
 lib = { slow = "$lane/drm_lane_slow.lib", typical = "$lane/drm_lane_typical.lib", fast = "$lane/drm_lane_fast.lib" }
+report = "$lane_report"
 
 [[allow]]
 what = "latch"
