@@ -68,9 +68,12 @@ foreach pin [sta::all_registers -clock_pins] {
 
 # SRAM INPUTS
 # Sign-off read up to 0.77 ns of slew on SRAM inputs that a weak gate drives (0.60 allowed) where this
-# session read a fraction of it, so repair alone left them (run 4). Each SRAM input whose driver is of
-# drive strength 1 or 2 gets a buffer of its own beside the pin.
+# session read a fraction of it, so repair alone left them (run 4). A rule for weak drivers alone was not
+# enough, since repair then split a long net and left a drive-1 buffer on one pin (1.37 ns, run 6). Every
+# SRAM input that a gate drives therefore gets a buffer of its own beside the pin, and the short net
+# behind it is kept out of the repair.
 set sram_buffers 0
+set sram_nets {}
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set macro_box [$inst getBBox]
@@ -85,9 +88,7 @@ foreach inst [$block getInsts] {
                 set driver $other
             }
         }
-        if {$driver eq ""} continue
-        set driver_master [[[$driver getInst] getMaster] getName]
-        if {[regexp {^sg13g2_tie} $driver_master] || ![regexp {_[12]$} $driver_master]} continue
+        if {$driver eq "" || [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} continue
         set name "eco_sram_buffer_$sram_buffers"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_sram_buffer] $name]
         set pin_box [$iterm getBBox]
@@ -100,8 +101,12 @@ foreach inst [$block getInsts] {
         $iterm connect $local
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $local
+        lappend sram_nets ${name}_net
         incr sram_buffers
     }
+}
+if {[llength $sram_nets]} {
+    set_dont_touch [get_nets $sram_nets]
 }
 puts "eco: $sram_buffers SRAM inputs buffered"
 global_connect

@@ -72,9 +72,10 @@ set hold_buffer_percent 10
 
 # GLOBAL ROUTE
 # The lane's shares left the spine's middle and the south-edge ports of the west column short of tracks
-# (6,486 overflows after the first pass, run 5). With the wider column and 0.1 above Metal3, 13 were left
-# on Metal5 at the east edge of the parameter memory, and the router asked for 0.06 there.
-set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+# (6,486 overflows after the first pass, run 5). With the wider column, 68 horizontal overflows on Metal3
+# and Metal5 were left at the west end of the parameter memory after five passes, where its pins draw the
+# spine's nets in under the memory, and the router asked for no reduction on Metal5 (run 6).
+set routing_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
 
 # ECO
 set eco_slew_margin 20
