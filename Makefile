@@ -103,8 +103,9 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb flow/detail_route.tcl $(C
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb flow/eco.tcl $(COMMON)
 	$(call run_stage,$*,flow/eco.tcl,11_eco)
 
-$(BUILD)/%/final.def: $(BUILD)/%/11_eco.odb flow/write_def.tcl
-	$(call run_stage,$*,flow/write_def.tcl,write_def)
+FINAL_STAGE ?= 11_eco
+$(BUILD)/%/final.def: $(BUILD)/%/$(FINAL_STAGE).odb flow/write_def.tcl
+	$(call run_stage,$*,flow/write_def.tcl,write_def,FINAL_STAGE=$(FINAL_STAGE))
 
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist

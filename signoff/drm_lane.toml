@@ -3,13 +3,14 @@ design = "designs/drm_lane.json"
 
 [vars]
 build = "build"
+stage = "11_eco"
 power_run = "test=workload"
 power_from = "full_load_start_ns"
 power_to = "full_load_end_ns"
 
 [files]
 synth = "$build/drm_lane/1_synth.v"
-odb = "$build/drm_lane/11_eco.odb"
+odb = "$build/drm_lane/$stage.odb"
 gds = "$build/drm_lane/final.gds"
 
 [[mode]]

@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 build = "build"
+stage = "11_eco"
 power_run = "test=workload"
 power_from = "full_load_start_ns"
 power_to = "full_load_end_ns"
@@ -11,7 +12,7 @@ lane_report = "$build/signoff/drm_lane/report.json"
 
 [files]
 synth = "$build/drm_top/1_synth.v"
-odb = "$build/drm_top/11_eco.odb"
+odb = "$build/drm_top/$stage.odb"
 gds = "$build/drm_top/final.gds"
 
 [[mode]]
