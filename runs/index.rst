@@ -89,3 +89,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 573 after one pass
      - not run
      - not read
+   * - `run 6 <run6_both_levels.rst>`_
+     - drm_lane
+     - 54de168
+     - detailed route, ECO, GDS, sign-off
+     - +0.033
+     - 0.00
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 669,853
+   * - `run 6 <run6_both_levels.rst>`_
+     - drm_top
+     - 54de168
+     - global route; detailed route running
+     - +0.08 (estimate)
+     - 0.00
+     - +0.04 (estimate)
+     - 0
+     - not run
+     - not read

@@ -10,7 +10,7 @@ row by row to the channel decoders. Four identical hardened lanes
 (`drm_lane`) sit under the top (`drm_top`), with 18 SRAMs, full scan,
 launch-on-capture test clocking and MBIST through an IEEE 1149.1 TAP.
 
-![drm_top placed (run 2): four lanes (grey) around the spine of top logic, the west column and the channel between the lane columns](doc/images/drm_top_placed.png)
+![drm_lane routed (run 6): frame buffers along the north edge, TTI buffers along the south edge, and the logic between them](runs/images/run6_drm_lane_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -18,68 +18,76 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The lane is routed, repaired by an ECO on its routed database and signed
-off in full once before and once after that ECO; a last ECO that buffers
-weakly driven SRAM inputs passed sign-off's timing and layout groups. It
-is not signed off, because its mutant draw still misses and the RTL has
-changed since. The top is placed
-and has its clock tree, but its global route did not converge, so it has
-no routed database, GDS or sign-off run yet. Nothing is signed off.
+Both levels were built again on the RTL of commit 54de168 in run 6, with
+the top's west column widened to 60.48 um and the outline derived again
+(review rows R24 to R27). The lane is routed, repaired by its ECO, streamed
+to GDS and signed off in full; it fails one slew check at one SRAM pin, and
+its mutant draw stays short. The top's global route now converges with no
+overflow, but its detailed route had not finished when these figures were
+taken, so the top has no routed database, GDS or sign-off run yet. Nothing
+is signed off, and RTL freeze is not declared.
+
+Figures are from run 6 (commits 191eb2b to 21daeb8 for the flow, RTL
+54de168) unless the row names another run.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bench runs on RTL | 12 of 12 | 12 of 12 pass | bench, commit 698efec |
-| frame period, 2,400 symbols, 8 segments | at most 680 cycles | 648 | bench run `workload`, commit 698efec |
-| MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist`, commit 698efec |
-| 8-cycle take-to-write bound | assertion holds | holds in every run, case `repetition_gap` included | bench, commit 698efec (review row R23) |
-| mutants caught, all modules (top / lane draw) | 85% | 86.7% / 83.3% | `signoff --only mutants`, commit 698efec, lane open |
-| mutants caught, control logic (top / lane draw) | 70% | 80% / 90% | same runs |
+| bench runs on RTL | 12 of 12 | 12 of 12 pass | lane sign-off, run 6 |
+| frame period, 2,400 symbols, 8 segments | at most 680 cycles | 648 | bench run `workload`, run 6 |
+| MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist`, run 6 |
+| 8-cycle take-to-write bound | assertion holds | holds in every run | bench, run 6 (review row R23) |
+| mutants caught, all modules (top / lane draw) | 85% | 86.7% / 83.3% | top: commit 698efec; lane: run 6, open |
+| mutants caught, control logic (top / lane draw) | 70% | 80% / 90% | same |
 | coverage, lines / branches, top | 90% / 90% | 99.93% / 99.83% | `signoff --only coverage`, commit 698efec |
-| coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | same |
-| lane setup / hold, routed, four modes, both corners | 0 / 0 | +0.282 / +0.023 ns | run 4b (sign-off after the ECO) |
-| lane DRC, LVS, antennas, routing, grid, IR | clean | pass (DRC without density) | runs 4a and 4b |
-| lane power, workload window | | 36.0 mW | run 4b |
-| lane clock-pin slew, typical corner | at most 150 ps | 177.5 ps (4a), pass after the ECO | runs 4a, 4b |
-| lane slew at SRAM inputs, slow corner | Liberty's 0.595 ns | 0.772 ns on 2 pins (4b), pass after buffering them | runs 4b, 4c |
-| lane utilization | 52% within 2 points | 51.4% | lane before the ECO, `check_floorplan.py --final` |
-| lane hold buffers | under 10% of cell area | 1.21% | lane before the ECO, `scripts/hold_buffers.py` |
-| die outline | 2:1 | 4,238.40 x 2,116.80 um (2.002) | run 5 |
-| channel between lane columns | at most 30 um | 25.44 um | run 5 |
-| top utilization | 54% within 2 points | 55.6% | top after the tree, `check_floorplan.py --final` |
-| scan chains within 10% of the longest, lockups | 10% | 1,357 to 1,389 (2.3%), 224 lockup latches | top after the tree, `scripts/chain_check.py` |
-| scan shift through all 20 chains | every chain | pass, 1,645 shift cycles | top after the tree with the lane at global route, `scripts/scan_shift_sim.py` |
-| MBIST from the TAP on netlists, planted faults | 18 pass, faults reported | 5,131 cycles; a stuck bit on each frame-buffer port is reported | same netlists, `scripts/mbist_sim.py` |
-| four-state simulation after reset | no unknown control output | pass (RTL and netlists) | same netlists, `scripts/four_state_sim.py` |
-| clock insertion across the hierarchy | at most 5.1 ns | 4.77 to 5.13 ns at the top's registers (estimate) | run 5 |
-| clock skew across the hierarchy | at most 0.7 ns | about 0.6 ns (estimate) | run 5 |
-| top global route overflow | 0 | 573 after one pass, not converged; 5 with a 60.48 um west column | run 5, open |
-| flat timing of the hierarchy | 0 / 0 | fails on trial data (top unrouted) | `scripts/flat_timing.py`, open |
+| coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | lane sign-off, run 6 |
+| lane setup / hold, routed, four modes, both corners | 0 / 0 | +0.033 / +0.064 ns | lane sign-off, run 6 |
+| lane DRC, LVS, antennas, routing, grid, IR, equivalence, gate-level simulation | clean | pass (DRC without density) | lane sign-off, run 6 |
+| lane slew, capacitance, fanout | Liberty's | fails at one SRAM pin (1.367 ns, 0.595 allowed) | lane sign-off, run 6 |
+| lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.87 ns / 0.47 ns | lane sign-off, run 6 |
+| lane power, full-load window / MBIST | | 45.5 mW / 51.7 mW | lane sign-off and `make power-mbist-lane`, run 6 |
+| lane IR drop | 0.5% of the 2% | 0.04% | lane sign-off, run 6 |
+| lane utilization | 52% within 2 points | 52.2% | `check_floorplan.py --final`, run 6 |
+| lane hold buffers | under 10% of cell area | 1.33% | `scripts/hold_buffers.py`, run 6 |
+| lane scan shift, final netlist | every chain | pass, 4 chains of 1,398 to 1,399 | `scripts/scan_shift_sim.py --lane`, run 6 |
+| die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004) | run 6 |
+| channel between lane columns | at most 30 um | 29.76 um | run 6 |
+| top utilization | 54% within 2 points | 53.3% after the tree | `check_floorplan.py --final` on the top's tree stage, run 6 |
+| top global route overflow | 0 | 0 | run 6 |
+| scan chains within 10% of the longest | 10% | 1,357 (top) to 1,399 (lane), 3.0% | run 6 placement |
+| scan shift through all 20 chains, MBIST from the TAP on netlists, four-state | pass | pass on trial netlists only | run 5 databases |
+| clock insertion / skew across the hierarchy | 5.1 ns / 0.7 ns | about 4.5 to 4.9 ns (estimate) | run 5 and run 6 tree stage |
+| flat timing of the hierarchy | 0 / 0 | not run on run 6 | open |
 
-Runs are recorded in [runs/](runs/index.rst). Runs 4 and 5 are the RTL of
-commit aaf2028; the RTL has changed since (review row R23, commit 54de168),
-so `make` rebuilds both levels from synthesis. The gate-level and hierarchy
-checks above ran on the databases named in the table, not on final
-netlists, and the top's figures are estimates from placement parasitics.
-Sign-off runs are summarized in `runs/signoff.csv`.
+Runs are recorded in [runs/](runs/index.rst), and the lane's sign-off
+figures in `runs/signoff.csv`. The gate-level and hierarchy checks of the
+top ran on run 5's trial databases, not on final netlists, and the top's
+clock figures are estimates from placement parasitics.
 
 ## Open
 
-* The top's global route does not converge: the west column of about
-  30 um carries the trunk and some 100 nets of the south-edge ports on
-  about 130 tracks, and the spine's middle is crowded (run 5). A trial
-  with a 60.48 um column left 5 overflows, so the column widens and the
-  outline is derived again (review row R24). Until then the top has no
-  detailed route, antennas, GDS, full sign-off, flat timing on final data
-  or power and IR drop, and the hand-off views of the top are not built.
-* OpenROAD's own session reads a fraction of the slew that sign-off reads
-  at SRAM inputs (0.11 ns against 0.66 ns at one pin), and the cause is not
-  known. The ECO therefore buffers every SRAM input that a gate of drive 1
-  or 2 drives (run 4c); that version was checked by sign-off's timing and
-  layout groups only, not by DRC, LVS or the function checks.
+* The top's detailed route was still running when run 6 was recorded, so
+  the top has no routed database, ECO, GDS, sign-off run, power or IR drop
+  at its taps, flat timing on final data or hand-off views yet. A
+  sign-off run of the routed top ahead of its ECO is prepared
+  (`make FINAL_STAGE=10_route`, `signoff run -D stage=10_route`).
+* The lane fails sign-off's slew check at one SRAM pin, where the ECO's
+  repair left a drive-1 buffer 500 um from the pin. The ECO now buffers
+  every SRAM input that a gate drives (commit 21daeb8); on run 6's routed
+  lane that version passed the electrical, slack, clock, routing and
+  antenna checks (setup +0.048 ns, hold +0.062 ns), but the lane that the
+  top was built against is the one without it.
+* OpenROAD's own session reads far less slew at SRAM inputs than sign-off
+  does, and the cause is not known. Nets that repair creates after the
+  extracted parasitics were read carry none in the session, which would
+  explain it but has not been shown.
+* MBIST is the heavier load at the lane (51.7 mW against 45.5 mW). The
+  configurations still name the workload, and the top's figure at the
+  MBIST load is not measured yet, so the heavier load is not yet the one
+  signed off.
 * Mutants: the lane's own draw catches 25 of 30 where 26 are needed; the
   five survivors are argued in `signoff/pending`.
-* RTL freeze is not declared: the R23 fix changed the RTL after runs 4 and
-  5, and both levels must be built and signed off again on it.
+* RTL freeze is not declared, since neither level has a full sign-off
+  run on the RTL of commit 54de168 that passes.
 * `ring_rst_n` releases the ring station's two input stages directly, so
   that they hold a packet that starts in the first cycle after the release.
   This is safe only while `ring_in_valid` is low at the release, which the
@@ -87,15 +95,10 @@ Sign-off runs are summarized in `runs/signoff.csv`.
   "other" with that reason, which the check takes unverified.
 * A ring write answered with status 3 (core in reset) may have been done;
   the interface note says so and the host reads back (review row R22).
-* The own checks ran on trial data only: flat timing (fails while the top
-  is unrouted), clock insertion and skew across the hierarchy, hold-buffer
-  area, utilization and outline, chains and lockups, scan shift, MBIST
-  from the TAP and the four-state run. The scan hand-off (chain
-  definitions, test procedure with the ring domain's capture pulse, X
-  sources) is written by `scripts/scan_handoff.py` from the final netlists,
-  which do not exist yet for the top.
-* Power at the MBIST load, and IR drop of the top at the heavier of the two
-  loads, have not been run.
+* In shift, the ring station's handshake data from its ring side to its
+  core side loses its hold check (`constraints/drm_top/shift.sdc`), since
+  scan enable selects every scan input. This exception has not yet been
+  seen in a sign-off run of the top.
 * The clock skew figures use the mean of early and late arrivals, as
   sign-off's own skew does; early-against-late arrivals differ by about
   1.1 ns on the trial top and are reported, not judged.
@@ -116,6 +119,8 @@ netlist.
 |---|---|
 | `make place-lane place-top` | both levels through detailed placement, placed timing of every mode |
 | `make -k signoff` | both levels to GDS, `signoff run` on each, and the project's own checks |
+| `make power-mbist-lane power-mbist-top` | sign-off's power and IR checks at the MBIST load, over the bench's MBIST window |
+| `make FINAL_STAGE=10_route build/drm_top/final.gds` | a stream of the routed top ahead of its ECO, for `signoff run -D stage=10_route` |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC by mode, and the scan hand-off, in `build/handoff` |
 | `make gatesim gatesim-bad-inputs` | scan shift, MBIST from the TAP and four-state runs on the final netlists, and their planted faults |
 | `make phys-checks phys-bad-inputs` | flat timing, clock across the hierarchy, hold buffers, outline, chains, scan hand-off, and their planted faults |
