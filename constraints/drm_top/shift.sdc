@@ -80,8 +80,10 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks tap_tck]
 # Both sides of the station's handshake run on scan_clk in shift, the ring side through the ring clock
 # mux with a short tree and the core side through the clock controller and the core tree, some 3 ns
 # later. Scan enable is held high, so every scan flop loads its scan input and the data that crosses
-# from the ring side is never captured. Only the hold check of those paths is dropped, and the chains'
-# own passages between the two sides go through lockup latches and stay timed.
+# from the ring side is never captured. The core-side registers are sg13g2_sdfrbpq_1, whose next state
+# is SCD while SCE is high, and scan stitching puts every SCE pin on scan_en. Only the hold check of
+# those paths is dropped, and the chains' own passages between the two sides go through lockup latches
+# and stay timed.
 set station_ring_side [get_cells {u_ring_station.access_* u_ring_station.req_level*}]
 set station_core_side [get_cells {u_ring_station.reg_* u_ring_station.u_req_sync.stage1*}]
 set_false_path -hold -from $station_ring_side -to $station_core_side
