@@ -224,8 +224,8 @@ open items.
        above the clock controller's corner, so the trunk buffers, which are
        placed by script, and the port nets have it to themselves. A trial
        with this column left 5 overflows after global routing, all in the
-       spine. The outline was derived again from it, and the change was
-       reviewed again (rows R25 to R27).
+       spine, and run 6 routed it with none. The outline was derived again
+       from it, and the change was reviewed again (rows R25 to R27).
      - run 6 (global route of the top)
    * - R25
      - At the plan's growth of 1.2 the widened outline gives the top
@@ -236,7 +236,8 @@ open items.
        the 2:1 outline leaves, in steps of one lane row (31,556 um2 of top
        area). The top grew by 1.24 to its clock tree in run 5, not by 1.2,
        which puts it near 53% before routing repair, so the outline stands
-       and the final figure decides. Should the final top fall below 52%,
+       and the final figure decides. Run 6's top measured 53.2% after its
+       clock tree. Should the final top fall below 52%,
        the lanes take two more rows and the spine four fewer (lane 242
        rows, spine 268.38 um), which gives the top 54.1% at a growth of 1.2
        on the same die.
@@ -263,6 +264,7 @@ open items.
      - The utilization definition of the plan stands, and the specification
        now says which regions take logic (the spine and the column beside
        lane 2). Global routing of the spine is the test that the density
-       there is routable; the trial with the wider column left 5
-       overflows in the spine, at the east edge of the parameter memory.
+       there is routable. Run 6 routed it with no overflow once Metal3 and
+       Metal5 gave up less of their tracks at the west end of the parameter
+       memory.
      - run 6 (global route of the top)
