@@ -4,9 +4,9 @@ Run 6: both levels rebuilt on the R23 RTL with a wider west column
 Both levels were built again from synthesis on the RTL of commit 54de168
 (review row R23), with the top's west column widened from 30.24 um to
 60.48 um and the outline derived again from the new synthesis (review rows
-R24 to R27). The lane was taken to GDS and signed off in full; the top was
-taken to its routed database and GDS against the lane's timing views and
-abstract.
+R24 to R27). The lane was taken to GDS and signed off in full. The top was
+placed and routed globally against the lane's timing views and abstract,
+and its detailed route stalled at 12 violations.
 
 .. image:: images/run6_drm_lane_routed.png
 
@@ -112,8 +112,16 @@ route on, against the lane's views from this run's routed lane.
   trial left none after ten passes, and the flow's global route then
   converged with no overflow.
 * The detailed route reached 61 violations after its fifth pass (38,412,
-  12,354, 12,006, 553, 61), 38 of them Metal2 spacing. Its next pass then
-  ran on one thread for over half an hour on a single tile.
+  12,354, 12,006, 553, 61), 38 of them Metal2 spacing, and 12 after its
+  eighth. Its later passes each ran on one thread for several minutes to
+  half an hour on a few tiles and left the 12 as they were. The run was
+  stopped there, and the violations' places were not read, since the
+  router writes its report only at its end.
+* The gate-level scripts ran on the top at global route with the lane as
+  signed off: all 20 chains shift in 1,655 cycles (lengths 1,357 to 1,399,
+  88 lockup latches in the top's chains), MBIST from the TAP reports 18
+  macros passing in 5,131 cycles, and the four-state run sees no unknown
+  control output after reset.
 
 ::
 
@@ -168,5 +176,6 @@ What failed or went unchecked
   three lane ports, and with port and macro nets routed again as well it
   started from 311,799 violations against 10,948 with every wire routed
   again, so the ECO still routes every signal wire again.
-* The top's gate-level and hierarchy checks, flat timing, power and IR
-  drop, DRC and LVS were not run on this run's top.
+* The top's hierarchy checks, flat timing, power and IR drop, DRC and LVS
+  were not run on this run's top, and its gate-level checks read only its
+  global-route database.

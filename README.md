@@ -23,8 +23,8 @@ the top's west column widened to 60.48 um and the outline derived again
 (review rows R24 to R27). The lane is routed, repaired by its ECO, streamed
 to GDS and signed off in full; it fails one slew check at one SRAM pin, and
 its mutant draw stays short. The top's global route now converges with no
-overflow, but its detailed route had not finished when these figures were
-taken, so the top has no routed database, GDS or sign-off run yet. Nothing
+overflow, but its detailed route stalled at 12 violations, so the top has
+no routed database, GDS or sign-off run yet. Nothing
 is signed off, and RTL freeze is not declared.
 
 Figures are from run 6 (commits 191eb2b to 21daeb8 for the flow, RTL
@@ -54,22 +54,28 @@ Figures are from run 6 (commits 191eb2b to 21daeb8 for the flow, RTL
 | top utilization | 54% within 2 points | 53.3% after the tree | `check_floorplan.py --final` on the top's tree stage, run 6 |
 | top global route overflow | 0 | 0 | run 6 |
 | scan chains within 10% of the longest | 10% | 1,357 (top) to 1,399 (lane), 3.0% | run 6 placement |
-| scan shift through all 20 chains, MBIST from the TAP on netlists, four-state | pass | pass on trial netlists only | run 5 databases |
+| scan shift through all 20 chains | every chain | pass, 1,655 shift cycles, 88 lockup latches in the top's chains | top after global route with the final lane, `scripts/scan_shift_sim.py`, run 6 |
+| MBIST from the TAP on netlists | 18 pass within 8,000 cycles | 18 pass in 5,131 cycles | same netlists, `scripts/mbist_sim.py`, run 6 |
+| four-state simulation after reset | no unknown control output | pass | same netlists, `scripts/four_state_sim.py`, run 6 |
 | clock insertion / skew across the hierarchy | 5.1 ns / 0.7 ns | about 4.5 to 4.9 ns (estimate) | run 5 and run 6 tree stage |
 | flat timing of the hierarchy | 0 / 0 | not run on run 6 | open |
 
 Runs are recorded in [runs/](runs/index.rst), and the lane's sign-off
-figures in `runs/signoff.csv`. The gate-level and hierarchy checks of the
-top ran on run 5's trial databases, not on final netlists, and the top's
-clock figures are estimates from placement parasitics.
+figures in `runs/signoff.csv`. The top's clock figures are estimates from
+placement parasitics. The gate-level runs of run 6 read the top at global
+route (before its detailed route and ECO) with the lane as signed off; the
+planted faults of these scripts were not run on them.
 
 ## Open
 
-* The top's detailed route was still running when run 6 was recorded, so
-  the top has no routed database, ECO, GDS, sign-off run, power or IR drop
-  at its taps, flat timing on final data or hand-off views yet. A
-  sign-off run of the routed top ahead of its ECO is prepared
-  (`make FINAL_STAGE=10_route`, `signoff run -D stage=10_route`).
+* The top's detailed route did not finish in run 6. It fell from 38,412
+  violations to 61 in five passes and to 12 by the eighth, then held at 12
+  through the router's stubborn-tile passes, each of which ran on one
+  thread for several minutes. The top therefore has no routed database,
+  ECO, GDS, sign-off run, power or IR drop at its taps, flat timing on
+  final data or hand-off views yet. A sign-off run of the routed top ahead
+  of its ECO is prepared (`make FINAL_STAGE=10_route`, `signoff run -D
+  stage=10_route`).
 * The lane fails sign-off's slew check at one SRAM pin, where the ECO's
   repair left a drive-1 buffer 500 um from the pin. The ECO now buffers
   every SRAM input that a gate drives (commit 21daeb8); on run 6's routed
@@ -96,9 +102,12 @@ clock figures are estimates from placement parasitics.
 * A ring write answered with status 3 (core in reset) may have been done;
   the interface note says so and the host reads back (review row R22).
 * In shift, the ring station's handshake data from its ring side to its
-  core side loses its hold check (`constraints/drm_top/shift.sdc`), since
-  scan enable selects every scan input. This exception has not yet been
-  seen in a sign-off run of the top.
+  core side loses its hold check (`constraints/drm_top/shift.sdc`), a false
+  path inside `scan_clk`. Its reason is the scan cell's function (the next
+  state is SCD while SCE is high) and the stitching, which puts every SCE
+  pin on `scan_en`. No separate proof or bench assertion was written, and
+  the exception has been read only by the early run of the top, not yet by
+  a sign-off run of a routed top.
 * The clock skew figures use the mean of early and late arrivals, as
   sign-off's own skew does; early-against-late arrivals differ by about
   1.1 ns on the trial top and are reported, not judged.
