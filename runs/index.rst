@@ -102,7 +102,7 @@ built. Area is the standard-cell area of the scanned netlist.
    * - `run 6 <run6_both_levels.rst>`_
      - drm_top
      - 54de168
-     - global route; detailed route stalled at 12 violations
+     - global route; detailed route stopped at 6 violations
      - +0.08 (estimate)
      - 0.00
      - +0.04 (estimate)

@@ -6,7 +6,7 @@ Both levels were built again from synthesis on the RTL of commit 54de168
 60.48 um and the outline derived again from the new synthesis (review rows
 R24 to R27). The lane was taken to GDS and signed off in full. The top was
 placed and routed globally against the lane's timing views and abstract,
-and its detailed route stalled at 12 violations.
+and its detailed route was stopped with 6 violations left.
 
 .. image:: images/run6_drm_lane_routed.png
 
@@ -112,11 +112,11 @@ route on, against the lane's views from this run's routed lane.
   trial left none after ten passes, and the flow's global route then
   converged with no overflow.
 * The detailed route reached 61 violations after its fifth pass (38,412,
-  12,354, 12,006, 553, 61), 38 of them Metal2 spacing, and 12 after its
-  eighth. Its later passes each ran on one thread for several minutes to
-  half an hour on a few tiles and left the 12 as they were. The run was
-  stopped there, and the violations' places were not read, since the
-  router writes its report only at its end.
+  12,354, 12,006, 553, 61), 38 of them Metal2 spacing, 12 after its
+  eighth and 6 after its thirtieth. The later passes each ran on one
+  thread for several minutes to half an hour on a few tiles. The run was
+  stopped in its 36th pass, and the violations' places were not read,
+  since the router writes its report only at its end.
 * The gate-level scripts ran on the top at global route with the lane as
   signed off: all 20 chains shift in 1,655 cycles (lengths 1,357 to 1,399,
   88 lockup latches in the top's chains), MBIST from the TAP reports 18

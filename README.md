@@ -23,8 +23,8 @@ the top's west column widened to 60.48 um and the outline derived again
 (review rows R24 to R27). The lane is routed, repaired by its ECO, streamed
 to GDS and signed off in full; it fails one slew check at one SRAM pin, and
 its mutant draw stays short. The top's global route now converges with no
-overflow, but its detailed route stalled at 12 violations, so the top has
-no routed database, GDS or sign-off run yet. Nothing
+overflow, but its detailed route had not finished (6 violations left after
+35 passes), so the top has no routed database, GDS or sign-off run yet. Nothing
 is signed off, and RTL freeze is not declared.
 
 Figures are from run 6 (commits 191eb2b to 21daeb8 for the flow, RTL
@@ -69,9 +69,9 @@ planted faults of these scripts were not run on them.
 ## Open
 
 * The top's detailed route did not finish in run 6. It fell from 38,412
-  violations to 61 in five passes and to 12 by the eighth, then held at 12
-  through the router's stubborn-tile passes, each of which ran on one
-  thread for several minutes. The top therefore has no routed database,
+  violations to 61 in five passes and to 12 by the eighth, then crept down
+  to 6 by the thirtieth through the router's stubborn-tile passes, each of
+  which ran on one thread for several minutes. The top therefore has no routed database,
   ECO, GDS, sign-off run, power or IR drop at its taps, flat timing on
   final data or hand-off views yet. A sign-off run of the routed top ahead
   of its ECO is prepared (`make FINAL_STAGE=10_route`, `signoff run -D
