@@ -8,6 +8,9 @@ file mkdir $build/reports
 # DETAILED ROUTE
 # The seed is pinned so that a rerun gives the same wires.
 set route_args [list -output_drc $build/reports/route_drc.rpt -or_seed 42 -verbose 1]
+if {[info exists route_end_iteration]} {
+    lappend route_args -droute_end_iter $route_end_iteration
+}
 detailed_route {*}$route_args
 
 # ANTENNAS

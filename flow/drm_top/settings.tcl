@@ -77,6 +77,12 @@ set hold_buffer_percent 10
 # spine's nets in under the memory, and the router asked for no reduction on Metal5 (run 6).
 set routing_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
 
+# DETAILED ROUTE
+# Past the eighth pass the router's stubborn-tile passes run on one thread for up to half an hour each,
+# and 28 more passes took the last 12 violations only to 6 (run 6). The route stops there, and the ECO
+# stage routes the nets of the violations that are left again.
+set route_end_iteration 8
+
 # ECO
 set eco_slew_margin 20
 set eco_clock_reach 150.0
