@@ -16,7 +16,7 @@ LANE_RTL := $(call design_files,designs/drm_lane.json)
 TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
-	signoff signoff-lane signoff-top power-mbist-lane power-mbist-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
+	signoff signoff-lane signoff-top power-workload-lane power-workload-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
 	early-lane early-top ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -172,7 +172,7 @@ early-top: $(TOP)/1_synth.v $(LANE_VIEWS)
 # SIGN-OFF
 # Each level is signed off in full on its routed database and GDS; the top's run reads the lane's
 # verdict. make -k signoff goes on past a failing level, so that every result is on record.
-signoff: signoff-lane signoff-top power-mbist-lane power-mbist-top gatesim gatesim-bad-inputs phys-checks phys-bad-inputs
+signoff: signoff-lane signoff-top power-workload-lane power-workload-top gatesim gatesim-bad-inputs phys-checks phys-bad-inputs
 
 signoff-lane: $(LANE)/11_eco.odb $(LANE)/final.gds
 	signoff run signoff/drm_lane.toml -D build=$(BUILD) --out $(BUILD)/signoff/drm_lane
@@ -180,15 +180,16 @@ signoff-lane: $(LANE)/11_eco.odb $(LANE)/final.gds
 signoff-top: $(TOP)/11_eco.odb $(TOP)/final.gds $(LANE_VIEWS)
 	signoff run signoff/drm_top.toml -D build=$(BUILD) -D lane=$(LANE_VIEW_DIR) --out $(BUILD)/signoff/drm_top
 
-# The other load: power and IR drop with MBIST running on all 18 macros, over the bench's MBIST window.
-MBIST_LOAD := -D power_run=test=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns
+# The other load: power and IR drop over the workload's full-load window. MBIST is the heavier load and
+# the one that the configurations sign off.
+WORKLOAD_LOAD := -D power_run=test=workload -D power_from=full_load_start_ns -D power_to=full_load_end_ns
 
-power-mbist-lane: $(LANE)/11_eco.odb $(LANE)/final.gds
-	signoff run signoff/drm_lane.toml -D build=$(BUILD) $(MBIST_LOAD) --only power,ir --out $(BUILD)/signoff/drm_lane.mbist
+power-workload-lane: $(LANE)/11_eco.odb $(LANE)/final.gds
+	signoff run signoff/drm_lane.toml -D build=$(BUILD) $(WORKLOAD_LOAD) --only power,ir --out $(BUILD)/signoff/drm_lane.workload
 
-power-mbist-top: $(TOP)/11_eco.odb $(TOP)/final.gds $(LANE_VIEWS) power-mbist-lane
-	signoff run signoff/drm_top.toml -D build=$(BUILD) -D lane=$(LANE_VIEW_DIR) $(MBIST_LOAD) \
-		-D lane_report=$(BUILD)/signoff/drm_lane.mbist/report.json --only power,ir --out $(BUILD)/signoff/drm_top.mbist
+power-workload-top: $(TOP)/11_eco.odb $(TOP)/final.gds $(LANE_VIEWS) power-workload-lane
+	signoff run signoff/drm_top.toml -D build=$(BUILD) -D lane=$(LANE_VIEW_DIR) $(WORKLOAD_LOAD) \
+		-D lane_report=$(BUILD)/signoff/drm_lane.workload/report.json --only power,ir --out $(BUILD)/signoff/drm_top.workload
 
 # GATE-LEVEL SIMULATION
 # The scripts take a database or a netlist of each level and read the chain files beside it.
@@ -233,13 +234,15 @@ gatesim-bad-inputs: $(LANE_NETLIST) $(TOP_NETLIST)
 
 # KNOWN MISSES
 # Cases that fail on the RTL and stay listed in signoff/pending until the RTL is fixed. Each is played
-# by the top-level bench, built here with the kit's SRAM models and models of the two kit cells in the RTL.
+# by the top-level bench, built here with the frame buffer's own model, the kit's models of the other
+# SRAMs and models of the two kit cells in the RTL.
 # Verilator's own report lines, which begin with "- ", follow the bench's verdict.
 KNOWN_MISSES :=
-BENCH_SRAM_MODELS := tests/kit_cells.sv $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
+BENCH_SRAM_MODELS := tests/kit_cells.sv tb/frame_buffer_model.sv \
+	$(foreach sram,$(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAMS)),$(SRAM_DIR)/verilog/$(sram).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-$(BUILD)/misses/obj/bench: $(TOP_RTL) tb/drm_tb.sv tests/kit_cells.sv
+$(BUILD)/misses/obj/bench: $(TOP_RTL) tb/drm_tb.sv tests/kit_cells.sv tb/frame_buffer_model.sv
 	rm -rf $(BUILD)/misses/obj && mkdir -p $(BUILD)/misses
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--Mdir $(BUILD)/misses/obj --top-module drm_tb -o bench -j $(THREADS) -Irtl \

@@ -4,9 +4,9 @@ design = "designs/drm_lane.json"
 [vars]
 build = "build"
 stage = "11_eco"
-power_run = "test=workload"
-power_from = "full_load_start_ns"
-power_to = "full_load_end_ns"
+power_run = "test=mbist"
+power_from = "mbist_start_ns"
+power_to = "mbist_end_ns"
 
 [files]
 synth = "$build/drm_lane/1_synth.v"
@@ -36,15 +36,19 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Power is taken over the workload's full-load window. The MBIST load is read
-# with -D power_run=test=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns.
+# Power is taken over the MBIST window, the heavier of the two loads (51.7 mW against
+# 45.5 mW over the workload's full-load window, run 6). make power-workload-lane reads
+# the other load.
 [power]
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
+# The frame buffers use the kit's functional core through a model that can stick one bit,
+# which the bench's mbist run plants in one macro.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/frame_buffer_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

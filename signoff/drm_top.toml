@@ -4,9 +4,9 @@ design = "design.json"
 [vars]
 build = "build"
 stage = "11_eco"
-power_run = "test=workload"
-power_from = "full_load_start_ns"
-power_to = "full_load_end_ns"
+power_run = "test=mbist"
+power_from = "mbist_start_ns"
+power_to = "mbist_end_ns"
 lane = "build/drm_lane/views_11_eco"
 lane_report = "$build/signoff/drm_lane/report.json"
 
@@ -31,9 +31,9 @@ sdc = ["constraints/drm_top/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/drm_top/mbist.sdc"]
 
-# Power is taken over the workload's full-load window. The MBIST load is read
-# with -D power_run=test=mbist -D power_from=mbist_start_ns -D power_to=mbist_end_ns,
-# and the lanes' power then comes from their own MBIST run (lane_report).
+# Power is taken over the MBIST window, the heavier of the two loads in the lane, where
+# most of the power is. make power-workload-top reads the other load, with the lanes'
+# power from their own workload run (lane_report).
 [power]
 workload = "$power_run"
 from_ns = "$power_from"
@@ -49,8 +49,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The frame buffers use the kit's functional core through a model that can stick one bit,
+# which the bench's mbist run plants in one macro.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/frame_buffer_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2199,6 +2199,21 @@ module drm_tb;
     if (int'(status_word[31:19]) >= 8000 || int'(status_word[31:19]) < 10 * 512)
       fail($sformatf("MBIST across a TAP reset took %0d cycles", status_word[31:19]));
 
+    // a stuck bit in lane 0's frame buffer 0
+    // Word 0 stuck at one fails last at the start of the final r0 sweep, which then makes 511 good
+    // compares. An odd count also shows a fail bit that is not held once set.
+    frame_buffer_fault::instance_path = "u_lane0.*frame_store.u_buffer0.";
+    frame_buffer_fault::word = 0;
+    frame_buffer_fault::position = 7;
+    frame_buffer_fault::level = 1'b1;
+    frame_buffer_fault::planted = 1'b1;
+    mbist_start();
+    mbist_wait_done(status_word);
+    frame_buffer_fault::planted = 1'b0;
+    if (status_word[17:0] !== 18'h00004)
+      fail($sformatf("MBIST with a stuck bit in lane 0's frame buffer 0: fail bits %h, expected 00004",
+                     status_word[17:0]));
+
     // the buffers now hold zeros, so every region can be closed by its last frame alone
     regions_after_reset(8'h00);
     regions_twenty_ms();
