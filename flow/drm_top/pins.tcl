@@ -8,5 +8,9 @@ set corner_pins [get_ports {clk rst_n scan_* ring_* tap_*}]
 set_io_pin_constraint -pin_names [get_ports {sym_* tfci_*}] -region left:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names [get_ports dec_*] -region right:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names $corner_pins -region bottom:0-$west_column
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
+
+# Pins on neighbouring tracks left the detailed router 22 Metal2 spacing violations at the south edge,
+# each beside clk, tap_tck or scan_clk, whose nets carry the tree's root rule (run 7). A free track
+# between pins leaves room for it, and the south pins then take Metal4 as well.
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks \
     -exclude top:*
