@@ -20,7 +20,7 @@ foreach net_name {VDD VSS} {
     if {$net eq "NULL"} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] ne "TopMetal1" || [$box yMin] > $die_bottom} continue
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box yMin] > $die_bottom} continue
             set low [expr {[ord::dbu_to_microns [$box xMin]] - 1.0}]
             set high [expr {[ord::dbu_to_microns [$box xMax]] + 1.0}]
             lappend strap_exclusions -exclude bottom:[format %.2f $low]-[format %.2f $high]
