@@ -5,16 +5,34 @@ drm_lane,bench_full_load_start_ns,113778
 drm_lane,bench_mbist_cycles,5131
 drm_lane,bench_mbist_end_ns,61521
 drm_lane,bench_mbist_start_ns,13752
-drm_lane,cell_area_um2,669853
+drm_lane,cell_area_um2,673188
 drm_lane,core_area_um2,1.88378e+06
 drm_lane,die_area_um2,1.92492e+06
-drm_lane,excepted_endpoints,22384
+drm_lane,excepted_endpoints,22420
 drm_lane,exceptions,16
-drm_lane,hold_slack_ns,0.063543
+drm_lane,hold_slack_ns,0.061752
 drm_lane,max_delays_ns,48.51
 drm_lane,period_ns,8.51
-drm_lane,power_mw,45.5359
-drm_lane,setup_slack_ns,0.03252
+drm_lane,power_mw,51.7089
+drm_lane,setup_slack_ns,0.048189
 drm_lane,synth_cells,35541
-drm_lane,timed_endpoints,70926
-drm_lane,wire_length_um,2.08809e+06
+drm_lane,timed_endpoints,70944
+drm_lane,wire_length_um,2.10153e+06
+drm_top,bench_frame_cycles,648
+drm_top,bench_full_load_end_ns,147035
+drm_top,bench_full_load_start_ns,113778
+drm_top,bench_mbist_cycles,5131
+drm_top,bench_mbist_end_ns,61521
+drm_top,bench_mbist_start_ns,13752
+drm_top,cell_area_um2,658573
+drm_top,core_area_um2,9.07507e+06
+drm_top,die_area_um2,9.07507e+06
+drm_top,excepted_endpoints,23400
+drm_top,exceptions,61
+drm_top,hold_slack_ns,-1.4952
+drm_top,max_delays_ns,98.51
+drm_top,period_ns,8.51
+drm_top,setup_slack_ns,-0.90388
+drm_top,synth_cells,28259
+drm_top,timed_endpoints,70130
+drm_top,wire_length_um,3.55846e+06
