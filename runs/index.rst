@@ -109,3 +109,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - not run
      - not read
+   * - `run 7 <run7_lane_signed_off.rst>`_
+     - drm_lane
+     - 54de168
+     - ECO, GDS, sign-off (PASS)
+     - +0.048
+     - 0.00
+     - +0.062 (fast)
+     - 0
+     - 0
+     - 673,188
+   * - `run 7 <run7_lane_signed_off.rst>`_
+     - drm_top
+     - 54de168
+     - detailed route (35 violations), GDS, sign-off before the ECO
+     - -0.904
+     - -126.3
+     - -1.495 (shift output hold)
+     - 0
+     - 7 at the router's check
+     - 658,573
