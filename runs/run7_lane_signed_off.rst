@@ -126,7 +126,8 @@ this run.
 The top's sign-off was run on the routed database ahead of its ECO
 (``-D stage=10_route``). Its first attempt began while the lane's second
 run had emptied its folder, so drc, lvs, power, ir and levels stopped on
-the missing lane report; it was run again once the lane had passed.
+the missing lane report; it was run again once the lane had passed, and
+the table below is that second run.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +148,25 @@ the missing lane report; it was run again once the lane had passed.
      - one Metal2 spacing at clk, six shorts to VSS (above)
    * - macros
      - the lane's LEF differs from the one the layout was made with (obstructions on Metal2 to Metal5)
+   * - LVS
+     - four top wires touch the lane's inner Metal3 and Metal5 at its north edge, where the old abstract left room; VSS shorted to two south pins under the VSS strap
+   * - power at the MBIST load
+     - pass; each lane counts with its own run's 51.71 mW, the top's own cells and macros 35.3 mW
+   * - IR drop at the five taps per rail
+     - 6.56% on VDD, 6.29% on VSS (1.1% allowed), 78.7 mV at the south end of the west column
    * - bench, coverage, mutants, equivalence, crossings, grid, gate-level simulation
      - pass (mutants 26 of 30, control 16 of 20)
+
+The IR drop is a fault of the grid, not of the ECO. The five taps per
+rail feed the northmost TopMetal2 strap, and TopMetal2 runs east to west,
+so the current for the south half of the die (lanes 0 and 1 and the west
+column's south end) comes down through the top's own TopMetal1 pairs over
+the lanes, 3 um wide at a pitch of 30.24 um and about 2 mm long. About
+0.2 A through that path gave 79 mV, where review row R12 had put the
+share of the top at 1.1%. The grid needs a low-resistance north-to-south
+path, for example TopMetal2 straps running north to south over the lanes'
+own TopMetal1 pins, which changes the plan's power section and so needs
+a review of its own; it was not tried in this run.
 
 The setup misses are long nets that the placement buffered with drive-1
 and drive-2 buffers (272 fF at the scheduler's user register, 268 fF on
