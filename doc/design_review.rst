@@ -105,8 +105,10 @@ open items.
        load.
      - medium
      - The top's own TopMetal1 straps run over the lanes on tracks the lane
-       grid leaves free.
-     - the top's IR check fed at the five taps
+       grid leaves free. Not enough: run 7 read 6.56% at the MBIST load
+       against the top's 1.1% share, so a north-to-south path on TopMetal2
+       is still to be planned and reviewed.
+     - the top's IR check fed at the five taps (fails, run 7)
    * - R13
      - A 150-symbol frame ends in a beat of six symbols. Without a count the
        block counts 152 and drops every low-rate frame.
