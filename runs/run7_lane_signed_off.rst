@@ -148,10 +148,14 @@ the table below is that second run.
      - one Metal2 spacing at clk, six shorts to VSS (above)
    * - macros
      - the lane's LEF differs from the one the layout was made with (obstructions on Metal2 to Metal5)
+   * - DRC (lanes as black boxes)
+     - one Metal2 space (M2.b) at (27.72, 0.61), beside the clk pin; the main deck took 48 minutes against the lane's 36
+   * - level check against the lane's run
+     - pass
    * - LVS
      - four top wires touch the lane's inner Metal3 and Metal5 at its north edge, where the old abstract left room; VSS shorted to two south pins under the VSS strap
    * - power at the MBIST load
-     - pass; each lane counts with its own run's 51.71 mW, the top's own cells and macros 35.3 mW
+     - 242.15 mW; each lane counts with its own run's 51.71 mW, the top's own cells and macros 35.3 mW
    * - IR drop at the five taps per rail
      - 6.56% on VDD, 6.29% on VSS (1.1% allowed), 78.7 mV at the south end of the west column
    * - bench, coverage, mutants, equivalence, crossings, grid, gate-level simulation
@@ -190,6 +194,15 @@ converged with no overflow after 44 extra passes and took 31% of the
 Metal2 demand to Metal4, but its repair started from -2.41 ns of setup and
 stopped on a placement failure (``DPL-0036``) after a heap underflow on a
 clock net (``GRT-0183``). The flow keeps 0.3.
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1691 s
+            fail drop/VDD: 6.556 % (at most 1.1), 78.7 mV at delaybuf_109_clk (50.64, 33.512)
+    FAIL  drc          3 of 4 items passed, 4550 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (27.72, 0.61) in drm_top
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL drm_top (not signed off): 22 passed; failed: macros, routing, ir, drc, lvs, slack, clocks, electrical
 
 What failed or went unchecked
 -----------------------------

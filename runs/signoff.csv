@@ -32,6 +32,7 @@ drm_top,exceptions,61
 drm_top,hold_slack_ns,-1.4952
 drm_top,max_delays_ns,98.51
 drm_top,period_ns,8.51
+drm_top,power_mw,242.15
 drm_top,setup_slack_ns,-0.90388
 drm_top,synth_cells,28259
 drm_top,timed_endpoints,70130

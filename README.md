@@ -21,10 +21,12 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 The lane is signed off: its sign-off run on the routed lane of run 7 gives
 SIGNOFF PASS in all four modes at both corners (RTL 54de168, flow ea3e12a,
 bench and configurations fb2c27e). The top is routed and streamed to GDS,
-and its first sign-off run, on the routed database ahead of its ECO, fails
-setup by 0.90 ns, electrical, clocks and routing (run 7). The top has had
-no ECO yet, so the design as a whole is not signed off, and RTL freeze is
-not declared.
+and its first full sign-off run, on the routed database ahead of its ECO,
+passes 22 checks (the level check against the lane among them) and fails
+eight: setup by 0.90 ns, electrical, clocks, IR drop (6.56% against 1.1%),
+routing, DRC and LVS at the south-edge pins, and the lane's abstract (run
+7). The top has had no ECO yet, so the design as a whole is not signed
+off, and RTL freeze is not declared.
 
 Figures are from run 7 unless the row names another run.
 
@@ -56,7 +58,10 @@ Figures are from run 7 unless the row names another run.
 | scan shift through all 20 chains | every chain | pass, 1,655 shift cycles | routed top and final lane, `scripts/scan_shift_sim.py` |
 | MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; port A and port B faults reported | same netlists, `scripts/mbist_sim.py` |
 | four-state simulation after reset | no unknown control output | pass | same netlists, `scripts/four_state_sim.py` |
-| top DRC, LVS, power, IR at its taps | clean, 1.1% | not yet read | open |
+| top power, MBIST load | | 242 mW (4 x 51.7 mW lanes, 35.3 mW top) | top sign-off, run 7 |
+| top IR drop from the five north taps per rail | 1.1% of the 2% | 6.56% (VDD), 6.29% (VSS) | same |
+| top LVS | clean | fails (4 wires at the lanes' edge, one short at the south pins) | same |
+| top DRC (lanes as black boxes, signed off at their level) | clean | one Metal2 space at the clk pin | same |
 | flat timing of the hierarchy | 0 / 0 | not run on run 7 | open |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
@@ -77,9 +82,15 @@ its views, so the top is rebuilt on them in the next run.
   and under a supply strap's via stack. The pins now keep a free track
   between them and clear of those straps (commits dbdb2ad and f0d1cee);
   the effect is not yet routed.
-* The top's DRC, LVS, power and IR drop at its five taps per rail have not
-  been read (see run 7), nor its level check against the lane's passing
-  run.
+* The top's IR drop at the MBIST load is 6.56%, six times its 1.1% share.
+  TopMetal2 runs east to west, so the south half of the die is fed from
+  the five north taps only through the top's 3 um TopMetal1 pairs over the
+  lanes. The grid needs a low-resistance north-to-south path (for example
+  TopMetal2 straps north to south over the lanes' own supply pins), which
+  changes the plan's power section and needs its review first.
+* The top's LVS fails where it was routed against the lane's earlier
+  abstract and at the south pins; both causes are fixed in the flow but
+  not yet rebuilt.
 * Flat timing of the hierarchy has not been run on routed data of both
   levels.
 * RTL freeze is not declared, since the top has no passing sign-off.
