@@ -212,4 +212,9 @@ What failed or went unchecked
 * The top's ECO routes every signal wire again, about as long as the first
   route. Moving the SRAM buffers and the far clock pins ahead of the
   detailed route would let the ECO keep the wires; this was not tried.
-* Flat timing across the hierarchy was not run on this data.
+* Flat timing across the hierarchy, on the netlists and parasitics of
+  both sign-off runs, fails: setup -1.057 ns at the slow corner (508
+  endpoints), hold -0.108 ns at the fast corner, shift hold -1.549 ns at
+  the ring outputs. The clock across the hierarchy reaches 5.264 ns at
+  u_scheduler.now[1] (5.1 allowed), with 0.631 ns of skew over every sink.
+  Chains and the scan hand-off pass (224 lockup latches in all).

@@ -62,7 +62,9 @@ Figures are from run 7 unless the row names another run.
 | top IR drop from the five north taps per rail | 1.1% of the 2% | 6.56% (VDD), 6.29% (VSS) | same |
 | top LVS | clean | fails (4 wires at the lanes' edge, one short at the south pins) | same |
 | top DRC (lanes as black boxes, signed off at their level) | clean | one Metal2 space at the clk pin | same |
-| flat timing of the hierarchy | 0 / 0 | not run on run 7 | open |
+| flat timing of the hierarchy, both corners, four modes | 0 / 0 | setup -1.057 ns, hold -0.108 ns, shift hold -1.549 ns (top before its ECO) | `scripts/flat_timing.py`, run 7 |
+| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 5.264 ns / 0.631 ns (top before its ECO) | `scripts/clock_hierarchy.py`, run 7 |
+| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 224 lockup latches | `scripts/chain_check.py`, `scripts/scan_handoff.py`, run 7 |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
 both levels in `runs/signoff.csv`. The top of run 7 was placed against the
@@ -91,8 +93,8 @@ its views, so the top is rebuilt on them in the next run.
 * The top's LVS fails where it was routed against the lane's earlier
   abstract and at the south pins; both causes are fixed in the flow but
   not yet rebuilt.
-* Flat timing of the hierarchy has not been run on routed data of both
-  levels.
+* Flat timing and the clock across the hierarchy fail on run 7's data, in
+  which the top has had no ECO (setup -1.057 ns, insertion 5.264 ns).
 * RTL freeze is not declared, since the top has no passing sign-off.
 * `ring_rst_n` releases the ring station's two input stages directly, so
   that they hold a packet that starts in the first cycle after the release.
