@@ -161,6 +161,15 @@ the table below is that second run.
    * - bench, coverage, mutants, equivalence, crossings, grid, gate-level simulation
      - pass (mutants 26 of 30, control 16 of 20)
 
+At the workload's full-load window the top's own cells draw 42.6 mW. That
+run read the lanes' power from a lane run of power and IR alone, which
+sign-off does not take as a lane's power, so it counted the lanes at
+nothing and marked its figures as estimates; with the lanes' 4 x 45.6 mW
+added by hand the workload comes to 225 mW, lighter than the 242 mW of
+MBIST, which the configurations therefore keep. Even with the lanes
+counted at nothing, that run read 1.64% of drop, worst at the east end of
+the spine.
+
 The IR drop is a fault of the grid, not of the ECO. The five taps per
 rail feed the northmost TopMetal2 strap, and TopMetal2 runs east to west,
 so the current for the south half of the die (lanes 0 and 1 and the west

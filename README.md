@@ -59,6 +59,7 @@ Figures are from run 7 unless the row names another run.
 | MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; port A and port B faults reported | same netlists, `scripts/mbist_sim.py` |
 | four-state simulation after reset | no unknown control output | pass | same netlists, `scripts/four_state_sim.py` |
 | top power, MBIST load | | 242 mW (4 x 51.7 mW lanes, 35.3 mW top) | top sign-off, run 7 |
+| top power, full-load window | lighter than MBIST | 42.6 mW of the top's own; with the lanes' 4 x 45.6 mW, 225 mW by hand | `signoff run --only power,ir` at the workload load, run 7 |
 | top IR drop from the five north taps per rail | 1.1% of the 2% | 6.56% (VDD), 6.29% (VSS) | same |
 | top LVS | clean | fails (4 wires at the lanes' edge, one short at the south pins) | same |
 | top DRC (lanes as black boxes, signed off at their level) | clean | one Metal2 space at the clk pin | same |
