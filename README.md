@@ -96,6 +96,10 @@ its views, so the top is rebuilt on them in the next run.
   not yet rebuilt.
 * Flat timing and the clock across the hierarchy fail on run 7's data, in
   which the top has had no ECO (setup -1.057 ns, insertion 5.264 ns).
+* `make power-workload-top` counts the lanes at nothing, because sign-off
+  takes a lane's power only from a full run of the lane, and the lane's
+  workload figure comes from a run of power and IR alone. The top's
+  workload total (225 mW) is therefore summed by hand.
 * RTL freeze is not declared, since the top has no passing sign-off.
 * `ring_rst_n` releases the ring station's two input stages directly, so
   that they hold a packet that starts in the first cycle after the release.
