@@ -22,6 +22,9 @@ foreach corner $corners {
     }
 }
 
+# Liberty's fanout limit, which binds clock nets too.
+set clock_fanout_limit 8
+
 # QUERIES
 proc instances_of {master} {
     set found {}

@@ -37,6 +37,7 @@ if {[file exists flow/$level/clock_trim.tcl]} {
 
 source flow/pin_buffers.tcl
 buffer_far_clock_pins eco $eco_clock_buffer $eco_clock_reach
+limit_clock_fanout eco $clock_fanout_limit
 buffer_sram_inputs eco $eco_sram_buffer
 global_connect
 
@@ -63,6 +64,9 @@ if {$changed} {
         if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+    }
+    if {[file exists flow/$level/lane_obstructions.tcl]} {
+        source flow/$level/lane_obstructions.tcl
     }
     foreach {layer adjustment} $routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment

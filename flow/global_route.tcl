@@ -13,6 +13,9 @@ foreach clock {scan_clk ring_clk tap_tck} {
 # ROUTING RESOURCES
 # Crowding Metal2 slows detailed routing most, so the lower layers give up the larger share of their tracks.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[file exists flow/$level/lane_obstructions.tcl]} {
+    source flow/$level/lane_obstructions.tcl
+}
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -28,6 +31,7 @@ if {[info exists route_pin_buffers] && $route_pin_buffers} {
     source flow/pin_buffers.tcl
     global_route -start_incremental
     buffer_far_clock_pins route $eco_clock_buffer $eco_clock_reach
+    limit_clock_fanout route $clock_fanout_limit
     buffer_sram_inputs route $eco_sram_buffer
     global_connect
     detailed_placement -max_displacement $legal_displacement

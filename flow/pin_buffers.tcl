@@ -86,3 +86,127 @@ proc buffer_sram_inputs {prefix master} {
     puts "$prefix: $count SRAM inputs buffered"
     return $count
 }
+
+# CLOCK FANOUT
+# Hung on the driver's input, the far pins' buffers added loads to the net above, and run 10's top had
+# 20 clock buffers over the Liberty fanout limit of 8 (18 at worst). On a net over the limit, the two
+# nearest far-pin buffers are merged into one at the middle of their registers while the merged buffer
+# stays within the limit. A buffer that cannot merge hands its registers to the nearest leaf buffer of
+# the same net that has room, which keeps their depth in the tree.
+proc far_buffer_sinks {buffer} {
+    return [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+}
+
+proc move_sinks {sinks net} {
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc remove_far_buffer {buffer} {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+proc place_at_sinks {buffer} {
+    set sinks [far_buffer_sinks $buffer]
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+}
+
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc limit_clock_fanout {prefix limit} {
+    set block [ord::get_db_block]
+    set merged 0
+    set moved 0
+    set crowded {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > $limit + 1} {
+            lappend crowded $net
+        }
+    }
+    foreach net $crowded {
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        set fanout [llength $loads]
+        if {$fanout <= $limit} continue
+        set far {}
+        set leaves {}
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[regexp {_clock_buffer_\d+$} [$inst getName]]} {
+                lappend far $inst
+            } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend leaves $inst
+            }
+        }
+
+        # Merge the nearest pair
+        while {$fanout > $limit && [llength $far] > 1} {
+            set best ""
+            foreach first $far {
+                foreach second $far {
+                    if {$first eq $second} continue
+                    set size [expr {[llength [far_buffer_sinks $first]] + [llength [far_buffer_sinks $second]]}]
+                    if {$size > $limit} continue
+                    set gap [distance $first $second]
+                    if {$best eq "" || $gap < [lindex $best 2]} {
+                        set best [list $first $second $gap]
+                    }
+                }
+            }
+            if {$best eq ""} break
+            lassign $best kept dropped
+            move_sinks [far_buffer_sinks $dropped] [[$kept findITerm X] getNet]
+            set far [lsearch -all -inline -not -exact $far $dropped]
+            remove_far_buffer $dropped
+            place_at_sinks $kept
+            incr fanout -1
+            incr merged
+        }
+
+        # Hand over to a leaf
+        while {$fanout > $limit && [llength $far] > 0} {
+            set buffer [lindex $far 0]
+            set far [lrange $far 1 end]
+            set sinks [far_buffer_sinks $buffer]
+            set best ""
+            foreach leaf $leaves {
+                set room [expr {$limit - [llength [far_buffer_sinks $leaf]]}]
+                if {$room < [llength $sinks]} continue
+                set gap [distance $leaf $buffer]
+                if {$best eq "" || $gap < [lindex $best 1]} {
+                    set best [list $leaf $gap]
+                }
+            }
+            if {$best eq ""} continue
+            move_sinks $sinks [[[lindex $best 0] findITerm X] getNet]
+            remove_far_buffer $buffer
+            incr fanout -1
+            incr moved
+        }
+        if {$fanout > $limit} {
+            puts "$prefix: [$net getName] keeps a fanout of $fanout"
+        }
+    }
+    puts "$prefix: $merged far clock buffers merged, $moved handed to a leaf buffer"
+}
