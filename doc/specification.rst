@@ -716,6 +716,11 @@ left the port nets and the trunk some 130 vertical tracks, too few for about
   the east edge at the spine; ``clk``, ``scan_clk``, ``ring_``, ``tap_`` and
   ``scan_`` pins on the south edge at the southwest corner. The two top
   macros sit in the spine with their pins toward its logic.
+* The lane's abstract covers its wires on Metal1 to Metal5 with
+  obstructions, so top nets may cross a lane where it has none. Metal3 and Metal4 are blocked
+  for the top over a 2 um band along each lane's pin field, so that the
+  lane's Metal2 pins are reached from the spine on Metal2 and no top via
+  lands beside a lane wire that ends at a pin (run 10 had two such faults).
 
 Sizes are derived from the first synthesis in the section below.
 
