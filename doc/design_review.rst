@@ -281,12 +281,21 @@ open items.
        A 2,400-symbol frame of eight unpunctured segments split unevenly
        (seven of 1 symbol and one of 2,393, all channels at 10 ms) clears
        in 957 cycles, against 2,400/4 + 80 = 680. Equal segments give 648.
-       The likely cause is the TTI reader's four-entry job queue: a job
-       keeps its entry until its whole block has left, so the short closing
-       segments of the next frame wait behind the long TTI.
+       A trace of lane 0 shows the first limiter. The rate dematcher starts
+       a closing segment only while the TTI reader has a free job entry,
+       and the reader's four entries are held by the previous frame's
+       2,393-value job, which keeps its entry until all 300 beats have
+       left, and by three short jobs behind it. The dematcher's gate stays
+       shut for 305 of the frame's 956 cycles, the deinterleaver stalls
+       behind it and ``sym_ready`` falls.
      - high
-     - None yet. The RTL is frozen, and the fix (free a job's entry once
-       its block is handed to the reader, or deepen the queue) changes the
-       lane, so it needs a new physical pass of both levels.
+     - None yet. Probes on a copy of the RTL (not committed) gave 917
+       cycles with eight entries and 743 with sixteen, so the queue is not
+       the only limiter. With the gate open, short segments start only
+       every 17 cycles after the first two, which points at the lane's
+       six-beat segment descriptor queue and its credit round trip to the
+       scheduler. That reading was not probed. Sixteen entries cost about
+       490 flops a lane. The RTL is frozen, and a fix changes the lane, so
+       it needs a new physical pass of both levels.
      - bench case ``uneven_segments`` (``make known-misses``), which fails
        and stands in the pending list
