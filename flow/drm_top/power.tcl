@@ -13,20 +13,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # LANE STRAP TRACKS
-# The top's own TopMetal1 pairs run in the free half of the lanes' pitch, found from u_lane0's VDD straps.
+# The top's own TopMetal1 pairs run in the free half of the lanes' pitch, found from u_lane0's straps.
+# A stripe's offset places its first strap's centre. Run 11's offset was taken from the edge of the
+# lane's VDD strap, the second of its pair, which left 1.62 um between the top's pair and the next lane
+# pair (TM1.b wants 1.64). The top's pair now starts half a pitch after the lane's pair starts, with
+# 6.12 um on each side.
 set lane [$block findInst u_lane0]
 set lane_left [ord::dbu_to_microns [lindex [$lane getLocation] 0]]
 set lane_straps {}
-foreach mpin [[[$lane getMaster] findMTerm VDD] getMPins] {
-    foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
-            lappend lane_straps [ord::dbu_to_microns [$box xMin]]
+foreach supply {VDD VSS} {
+    foreach mpin [[[$lane getMaster] findMTerm $supply] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                lappend lane_straps [ord::dbu_to_microns [$box xMin]]
+            }
         }
     }
 }
 set lane_straps [lsort -real -unique $lane_straps]
-set strap_pitch [expr {[lindex $lane_straps 1] - [lindex $lane_straps 0]}]
-set lane_strap_offset [expr {fmod([lindex $lane_straps 0] + $strap_pitch / 2, $strap_pitch)}]
+set strap_pitch [expr {[lindex $lane_straps 2] - [lindex $lane_straps 0]}]
+set lane_strap_offset [expr {fmod([lindex $lane_straps 0] + $strap_pitch / 2 + $top_strap_width / 2, $strap_pitch)}]
 set strap_offset [expr {fmod($lane_left + $lane_strap_offset, $strap_pitch)}]
 
 # CORE GRID
