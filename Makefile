@@ -103,9 +103,21 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb flow/detail_route.tcl $(C
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb flow/eco.tcl $(COMMON)
 	$(call run_stage,$*,flow/eco.tcl,11_eco)
 
-FINAL_STAGE ?= 11_eco
-$(BUILD)/%/final.def: $(BUILD)/%/$(FINAL_STAGE).odb flow/write_def.tcl
-	$(call run_stage,$*,flow/write_def.tcl,write_def,FINAL_STAGE=$(FINAL_STAGE))
+# At the top the ECO's repair cannot see the wires of the nets that it creates, so a second round on the
+# ECO's extracted wires follows, and it routes only the nets that it changed.
+$(TOP)/reports/11_eco.spef: $(TOP)/11_eco.odb flow/extract.tcl
+	$(call run_stage,drm_top,flow/extract.tcl,11_eco_extract,EXTRACT_STAGE=11_eco)
+
+$(TOP)/12_eco_timing.odb: $(TOP)/11_eco.odb $(TOP)/reports/11_eco.spef flow/eco_timing.tcl flow/common.tcl flow/drm_top/settings.tcl constraints/drm_top/func.sdc
+	$(call run_stage,drm_top,flow/eco_timing.tcl,12_eco_timing)
+
+LANE_FINAL_STAGE ?= 11_eco
+TOP_FINAL_STAGE ?= 12_eco_timing
+$(LANE)/final.def: $(LANE)/$(LANE_FINAL_STAGE).odb flow/write_def.tcl
+	$(call run_stage,drm_lane,flow/write_def.tcl,write_def,FINAL_STAGE=$(LANE_FINAL_STAGE))
+
+$(TOP)/final.def: $(TOP)/$(TOP_FINAL_STAGE).odb flow/write_def.tcl
+	$(call run_stage,drm_top,flow/write_def.tcl,write_def,FINAL_STAGE=$(TOP_FINAL_STAGE))
 
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -185,28 +197,28 @@ signoff_run = mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/$(1).failed &&
 signoff: signoff-lane signoff-top power-workload-lane power-workload-top gatesim gatesim-bad-inputs phys-checks phys-bad-inputs
 	@failed="$$(ls $(BUILD)/signoff/*.failed 2>/dev/null)"; test -z "$$failed" || (echo "sign-off failed: $$failed"; false)
 
-signoff-lane: $(LANE)/11_eco.odb $(LANE)/final.gds
+signoff-lane: $(LANE)/$(LANE_FINAL_STAGE).odb $(LANE)/final.gds
 	$(call signoff_run,drm_lane,signoff/drm_lane.toml -D build=$(BUILD))
 
-signoff-top: $(TOP)/11_eco.odb $(TOP)/final.gds $(LANE_VIEWS) | signoff-lane
-	$(call signoff_run,drm_top,signoff/drm_top.toml -D build=$(BUILD) -D lane=$(LANE_VIEW_DIR))
+signoff-top: $(TOP)/$(TOP_FINAL_STAGE).odb $(TOP)/final.gds $(LANE_VIEWS) | signoff-lane
+	$(call signoff_run,drm_top,signoff/drm_top.toml -D build=$(BUILD) -D stage=$(TOP_FINAL_STAGE) -D lane=$(LANE_VIEW_DIR))
 
 # The other load: power and IR drop over the workload's full-load window. MBIST is the heavier load and
 # the one that the configurations sign off.
 WORKLOAD_LOAD := -D power_run=test=workload -D power_from=full_load_start_ns -D power_to=full_load_end_ns
 
-power-workload-lane: $(LANE)/11_eco.odb $(LANE)/final.gds | signoff-lane
+power-workload-lane: $(LANE)/$(LANE_FINAL_STAGE).odb $(LANE)/final.gds | signoff-lane
 	$(call signoff_run,drm_lane.workload,signoff/drm_lane.toml -D build=$(BUILD) $(WORKLOAD_LOAD) --only power$(comma)ir,$(SIGNOFF_UNRECORDED))
 
-power-workload-top: $(TOP)/11_eco.odb $(TOP)/final.gds $(LANE_VIEWS) power-workload-lane | signoff-top
-	$(call signoff_run,drm_top.workload,signoff/drm_top.toml -D build=$(BUILD) -D lane=$(LANE_VIEW_DIR) $(WORKLOAD_LOAD) \
+power-workload-top: $(TOP)/$(TOP_FINAL_STAGE).odb $(TOP)/final.gds $(LANE_VIEWS) power-workload-lane | signoff-top
+	$(call signoff_run,drm_top.workload,signoff/drm_top.toml -D build=$(BUILD) -D stage=$(TOP_FINAL_STAGE) -D lane=$(LANE_VIEW_DIR) $(WORKLOAD_LOAD) \
 		-D lane_report=$(BUILD)/signoff/drm_lane.workload/report.json --only power$(comma)ir,$(SIGNOFF_UNRECORDED))
 
 # GATE-LEVEL SIMULATION
 # The scripts take a database or a netlist of each level and read the chain files beside it.
 GATESIM := $(BUILD)/gatesim
-LANE_NETLIST ?= $(LANE)/11_eco.odb
-TOP_NETLIST ?= $(TOP)/11_eco.odb
+LANE_NETLIST ?= $(LANE)/$(LANE_FINAL_STAGE).odb
+TOP_NETLIST ?= $(TOP)/$(TOP_FINAL_STAGE).odb
 NETLISTS = --top $(TOP_NETLIST) --lane $(LANE_NETLIST)
 
 scan-sim-lane: $(LANE_NETLIST)
@@ -272,8 +284,8 @@ known-misses: $(BUILD)/misses/obj/bench
 PHYS := $(BUILD)/phys
 LANE_RUN := $(BUILD)/signoff/drm_lane
 TOP_RUN := $(BUILD)/signoff/drm_top
-LANE_FINAL := $(LANE)/11_eco.odb
-TOP_FINAL := $(TOP)/11_eco.odb
+LANE_FINAL := $(LANE)/$(LANE_FINAL_STAGE).odb
+TOP_FINAL := $(TOP)/$(TOP_FINAL_STAGE).odb
 FINAL_NETLISTS := $(TOP_RUN)/layout/final.v $(LANE_RUN)/layout/final.v
 FLAT_INPUTS := --top-netlist $(TOP_RUN)/layout/final.v --lane-netlist $(LANE_RUN)/layout/final.v \
 	--top-spef slow=$(TOP_RUN)/parasitics/slow_1p08V_125C.spef --top-spef fast=$(TOP_RUN)/parasitics/fast_1p32V_m40C.spef \
