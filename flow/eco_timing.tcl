@@ -21,10 +21,19 @@ report_worst_slack -min
 # weakest buffers are therefore left out of this repair.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 remove_fillers
+# Pin swaps keep a cell's master and place, so its connections count too.
+proc cell_state {inst} {
+    set connections [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }]
+    return [list [[$inst getMaster] getName] [$inst getLocation] $connections]
+}
+
 proc placement_signature {} {
     set signature [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set signature [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set signature [$inst getName] [cell_state $inst]
     }
     return $signature
 }
@@ -38,7 +47,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }

@@ -189,3 +189,13 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 15 after the route
      - 667,950
+   * - `run 11 <run11_top_eco.rst>`_
+     - drm_top
+     - 54de168
+     - ECO on run 10's route (full reroute), GDS, full sign-off (FAIL: setup, slew and capacitance on buffers the ECO added, 690 TM1.b)
+     - -0.720
+     - -2.25
+     - +0.042 (fast)
+     - 0
+     - 38 after the route; 690 in sign-off DRC
+     - 668,038

@@ -10,7 +10,7 @@ row by row to the channel decoders. Four identical hardened lanes
 (`drm_lane`) sit under the top (`drm_top`), with 18 SRAMs, full scan,
 launch-on-capture test clocking and MBIST through an IEEE 1149.1 TAP.
 
-![drm_top routed (run 10): four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run10_drm_top_routed.png)
+![drm_top after its ECO (run 11): four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run11_drm_top_eco.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -18,21 +18,24 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Run 10 rebuilt both levels from an empty build folder with `make -k -j3
-signoff` (commit 977e1c8; the flow is that of a3843d4). The lane is signed
-off again: its sign-off run gives SIGNOFF PASS in all four modes at both
-corners. The top was routed to 15 violations, all at one spot on the west
-edge, and streamed, but its ECO, which routes every wire again, and its
-full sign-off did not fit in the session and were not run. A sign-off run
-of the routed top without the function checks and DRC passes 18 checks,
-routing and IR drop among them, and fails setup (-1.592 ns), hold in the
-TAP (-0.007 ns), capacitance, slew and clock fanout, and LVS at a lane's
-edge. The top's new clock trunk meets the hierarchy's insertion and skew
-targets (4.581 ns and 0.606 ns), and scan shift through all 20 chains,
-MBIST from the TAP and the four-state run pass on the routed top. The design as a
-whole is not signed off. RTL freeze is declared at commit 54de168 (below).
+The lane is signed off: its run 10 sign-off gives SIGNOFF PASS in all four
+modes at both corners. The top is not. Run 11 took run 10's routed top
+through its ECO (commit ca7d0c6 for the flow, RTL 54de168) and signed it
+off in full for the first time. It passes 26 checks, among them the bench,
+mutants, coverage, equivalence, crossings, hold, clocks, routing, IR drop,
+power and LVS, and fails setup (-0.720 ns on 13 endpoints), slew and
+capacitance on two buffers that the ECO added, and DRC (690 TopMetal1
+spaces of 1.62 um against 1.64 between the top's straps over the lanes and
+the lanes' own). The DRC fault is fixed in the power script, which needs a
+new top from its power stage on. The timing faults led to a second ECO
+round, `12_eco_timing`, which make now runs after the ECO; see Open for
+how far it got. Scan shift through all 20 chains, MBIST from the TAP and the
+four-state run pass on the final netlists, while flat timing and the
+clock skew across the hierarchy (0.802 ns against 0.7) fail. RTL freeze is
+declared at commit 54de168 (below).
 
-Figures are from run 10 unless the row names another run.
+Figures are from run 11 for the top and run 10 for the lane unless the row
+names another run.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -51,30 +54,30 @@ Figures are from run 10 unless the row names another run.
 | lane IR drop at the MBIST load | 0.5% of the 2% | 0.035% | lane sign-off, run 10 |
 | lane utilization | 52% within 2 points | 52.5% | `check_floorplan.py --final`, run 10 |
 | lane hold buffers | under 10% of cell area | 1.33% (543 cells) | `scripts/hold_buffers.py`, run 10 |
-| top setup / hold, routed, before its ECO | 0 / 0 | -1.592 ns (96 endpoints) / -0.007 ns (3 endpoints in the TAP) | top sign-off without the function checks and DRC, run 10 |
-| top clocks (slew, port skew), lane abstract | clean | pass | same |
-| top electrical | clean | 31 pins over capacitance (754.8 fF on the lane input bus, 600 allowed), 33 over slew, 20 clock buffers over the fanout limit | same |
-| top routing | clean | pass (the router's own check lists 15 violations at one spot on the west edge) | same |
-| top LVS | clean | 2 faults at a lane's edge (a top wire touching the lane's inner Metal3) | same |
-| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.63% (VDD), 0.71% (VSS) | same |
-| top DRC (lanes as black boxes, signed off at their level) | clean | not finished on run 10 (run 7: one Metal2 space at the clk pin) | top sign-off, run 7 |
-| top power, MBIST load | | 242.5 mW (4 x 51.7 mW lanes) | top sign-off without the function checks, run 10 |
+| top setup / hold | 0 / 0 | -0.720 ns (13 endpoints, `dec_ready` through a `sg13g2_buf_1` that the ECO added) / +0.042 ns | top sign-off, run 11 |
+| top clocks (slew, port skew), lane abstract | clean | pass (clock pin slew 56.9 ps at the typical corner) | same |
+| top electrical | clean | 41 pins over slew and 20 over capacitance, from a `sg13g2_buf_1` that the ECO put on the lane input bus (677 fF, 300 allowed); fanout passes | same |
+| top routing, antennas | clean | pass (the router's own check lists 38 violations along the spine) | same |
+| top LVS | clean | pass | same |
+| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.63% (VDD), 0.70% (VSS) | same |
+| top DRC (lanes as black boxes, signed off at their level) | clean | 690 TM1.b (TopMetal1 space 1.62 um, 1.64 required) at the lane strap columns; the other groups are clean | same |
+| top power, MBIST load | | 242.3 mW (4 x 51.7 mW lanes) | top sign-off, run 11 |
 | top power, full-load window | lighter than MBIST | 42.6 mW of the top's own; with the lanes' 4 x 45.6 mW, 225 mW by hand | `signoff run --only power,ir` at the workload load, run 7 |
 | top utilization | 54% within 2 points | 54.2% | `check_floorplan.py --final` on the routed top, run 10 |
-| top hold buffers | under 10% of cell area | 0.49% (201 cells) | `scripts/hold_buffers.py`, run 10 |
+| top hold buffers | under 10% of cell area | 0.57% (232 cells) | `scripts/hold_buffers.py`, run 11 |
 | die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004), 9.075 mm2 | runs 6 to 8 |
 | channel between lane columns | at most 30 um | 29.76 um | same |
 | scan chains within 10% of the longest | 10% | 1,357 (top) to 1,399 (lane), 3.0% | placement |
-| scan shift through all 20 chains | every chain | pass, 1,655 shift cycles | routed top and final lane of run 10, `scripts/scan_shift_sim.py` |
+| scan shift through all 20 chains | every chain | pass, 1,655 shift cycles | top of run 11 and lane of run 10, `scripts/scan_shift_sim.py` |
 | MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; faults planted on port A and port B of lane 0's frame buffer 0 reported | same netlists, `scripts/mbist_sim.py` |
 | four-state simulation after reset | no unknown control output | pass (415 cycles from mid-reset) | same netlists, `scripts/four_state_sim.py` |
-| flat timing of the hierarchy, both corners, four modes | 0 / 0 | setup -1.826 ns (130 endpoints), hold -0.031 ns at the fast corner (9 endpoints in the ring station) | `scripts/flat_timing.py`, run 10 |
-| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.581 ns / 0.606 ns (run 8: 5.412 / 0.747) | `scripts/clock_hierarchy.py`, run 10 |
-| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 224 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py`, run 10 |
+| flat timing of the hierarchy, both corners, four modes | 0 / 0 | setup -1.100 ns (36 endpoints), hold -0.023 ns at the fast corner in shift (one endpoint) | `scripts/flat_timing.py`, run 11 |
+| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.814 ns / 0.802 ns (run 10 before the ECO: 4.581 / 0.606) | `scripts/clock_hierarchy.py`, run 11 |
+| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 224 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py`, run 11 |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
 both levels in `runs/signoff.csv`: the lane's from its run 10 sign-off, the
-top's from run 10's sign-off of the routed top before its ECO.
+top's from its run 11 sign-off.
 
 ## RTL freeze
 
@@ -87,41 +90,43 @@ the outline.
 
 ## Open
 
+* The top's sign-off (run 11) fails setup by 0.720 ns and slew and
+  capacitance on the lane input bus, all on buffers that the ECO's own
+  repair added: its session reads the extraction of the old wires, and a
+  net that it creates has no parasitics there, so a `sg13g2_buf_1` was
+  judged fit to drive a net to all four lanes (677 fF). The stage
+  `12_eco_timing` repairs again on the ECO's extracted wires without the
+  two weakest buffers and routes only the nets that it changes. It is
+  built by make after the ECO, and its state is given in the run 12
+  record.
+* DRC of the top finds 690 TopMetal1 spaces of 1.62 um (1.64 required):
+  the top's TopMetal1 pairs over the lanes were placed from the wrong edge
+  of the lanes' straps. `flow/drm_top/power.tcl` now centres them in the
+  free half of the pitch (6.12 um each side), which takes a new top from
+  its power stage on.
+* The ECO's clock trim delayed the lane branch by three buffers, and the
+  skew across the hierarchy went from 0.606 ns (routed top) to 0.802 ns,
+  with the lanes' registers now the latest sinks. The trim reads the lane's
+  clock paths from its timing view, and why that reading and flat timing
+  differ by this much is not known yet. Flat timing also misses setup
+  (-1.100 ns) and hold in shift (-0.023 ns at one endpoint).
 * The frame period target of 680 cycles is met only with equal segments.
   Case `uneven_segments` plays five uneven splits of the 2,400-symbol frame
   into eight unpunctured 10 ms segments, and every split fails: 957 cycles
   with seven segments of 1 and one of 2,393, and 907 to 952 for the others.
-  The TTI reader's four-entry job queue is the likely cause, since the
-  next frame's short closing segments each need a job while the long TTI
-  is being read. The RTL is frozen, so the case stays out of the sign-off
-  bench and runs in `make known-misses`.
-* `make signoff` from an empty build folder (run 10) brought the lane to
-  SIGNOFF PASS in under two and a half hours, and the top to its routed
-  database in 4 h 31 min. The run was then stopped ahead of the top's
-  ECO: the ECO routes every wire again when its repair changes the netlist
-  (about two hours at the top), and with the top's sign-off (about 80
-  minutes) the whole run takes longer than a working session here. So the
-  top's ECO, its final GDS, its full sign-off, `make gatesim` and `make
-  phys-checks` on the final top were not reached. A faster ECO (an
-  incremental route that keeps the unchanged wires) is the open fix; two
-  tries of that on run 8 failed (see run 9).
-* The top's routed database (run 10, before its ECO) was judged by a
-  sign-off run without the function checks and DRC, and by the project's
-  checks, with the results in the table above.
-  Setup misses by 1.592 ns on the scheduler's `length` to `size_sum` path,
-  as in run 8, where the global route read +0.39 ns: the path has a
-  `sg13g2_buf_1` fanout buffer of 1.09 ns and a `sg13g2_nand4_1` of
-  1.39 ns on routed wires. The ECO repaired run 8's miss of the same kind
-  in its own session (run 9). The fanout misses are new with run 9's
-  flow: each far clock pin's buffer hangs on its old driver's input net,
-  which gives the buffer above up to 18 loads against 8. The LVS faults are
-  two top wires touching a lane's inner Metal3 at x 2,858.87 um on the
-  spine's two edges.
-* The top's detailed route ends with 15 violations in the router's own
-  check (14 Metal2 spacings and one Metal4 short, all within 12 um at
-  (53 to 65, 1,206) um, where the spine meets lane 2 at the west edge),
-  which sign-off's routing check does not report. DRC of the routed top
-  was started and had not ended at hand-in.
+  A trace shows the rate dematcher waiting for an entry of the TTI reader's
+  four-entry job queue for 305 of 956 cycles. Probes on a copy of the RTL
+  gave 917 cycles with eight entries and 743 with sixteen, so a second
+  limiter remains (review row R28). The RTL is frozen, so the case stays
+  out of the sign-off bench and runs in `make known-misses`.
+* `make signoff` from an empty build folder has not been completed in one
+  session. Run 10 took the lane to SIGNOFF PASS in under two and a half
+  hours and the top to its routed database in 4 h 31 min. The top's ECO
+  then routes every wire again (2 h 0 min in run 11) and its sign-off
+  takes 86 minutes more. Run 11 showed that the detailed router can route a
+  few nets incrementally on the top once the extraction is kept out of its
+  session, which the second ECO round uses; the first ECO still routes
+  every wire again.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
   takes a lane's power only from a full run of the lane, and the lane's
   workload figure comes from a run of power and IR alone. The top's
