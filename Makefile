@@ -104,7 +104,9 @@ $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb flow/eco.tcl $(COMMON)
 	$(call run_stage,$*,flow/eco.tcl,11_eco)
 
 # At the top the ECO's repair cannot see the wires of the nets that it creates, so a second round on the
-# ECO's extracted wires follows, and it routes only the nets that it changed.
+# ECO's extracted wires can follow, and it routes only the nets that it changed. Its first run (run 12)
+# fixed most of the capacitance misses but lost setup, so the top's data of record stays at 11_eco;
+# make TOP_FINAL_STAGE=12_eco_timing builds from the second round.
 $(TOP)/reports/11_eco.spef: $(TOP)/11_eco.odb flow/extract.tcl
 	$(call run_stage,drm_top,flow/extract.tcl,11_eco_extract,EXTRACT_STAGE=11_eco)
 
@@ -112,7 +114,7 @@ $(TOP)/12_eco_timing.odb: $(TOP)/11_eco.odb $(TOP)/reports/11_eco.spef flow/eco_
 	$(call run_stage,drm_top,flow/eco_timing.tcl,12_eco_timing)
 
 LANE_FINAL_STAGE ?= 11_eco
-TOP_FINAL_STAGE ?= 12_eco_timing
+TOP_FINAL_STAGE ?= 11_eco
 $(LANE)/final.def: $(LANE)/$(LANE_FINAL_STAGE).odb flow/write_def.tcl
 	$(call run_stage,drm_lane,flow/write_def.tcl,write_def,FINAL_STAGE=$(LANE_FINAL_STAGE))
 

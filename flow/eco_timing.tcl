@@ -18,8 +18,10 @@ report_worst_slack -min
 # The nets that a repair creates have no parasitics in this session, so the repair cannot see their
 # wires. In run 11's first ECO, repair_design put a sg13g2_buf_1 on the lane input bus, whose net runs to
 # all four lanes' pin fields, and sign-off read 677 fF on it (300 allowed) and 4.26 ns of slew. The
-# weakest buffers are therefore left out of this repair.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# weakest buffers are therefore left out of this repair. With only those left out, the repair took a
+# delay cell as the smallest buffer, and one on a 235 fF fanout net set run 12's worst path (1.74 ns),
+# so delay cells are left out too until the hold repair.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 remove_fillers
 # Pin swaps keep a cell's master and place, so its connections count too.
 proc cell_state {inst} {
@@ -40,6 +42,7 @@ proc placement_signature {} {
 set before [placement_signature]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # LEGALIZATION
@@ -135,6 +138,13 @@ puts "eco_timing: guides of [dict size $kept_guides] kept nets restored"
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 42 -verbose 1 -droute_end_iter $route_end_iteration
+
+# ANTENNAS
+# Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so the rounds of the ECO follow.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 42 -verbose 1 -droute_end_iter $route_end_iteration
+}
 check_antennas -report_file $build/reports/eco_timing_antennas.rpt
 
 # FILL

@@ -199,3 +199,13 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 38 after the route; 690 in sign-off DRC
      - 668,038
+   * - `run 12 <run12_eco_timing.rst>`_
+     - drm_top
+     - 54de168
+     - second ECO round on run 11's ECO database, incremental route; partial sign-off (setup worse, capacitance better)
+     - -0.930
+     - -10.15
+     - +0.050 (fast)
+     - 0
+     - 0 after the route; 32 antenna nets
+     - not read

@@ -27,9 +27,10 @@ power and LVS, and fails setup (-0.720 ns on 13 endpoints), slew and
 capacitance on two buffers that the ECO added, and DRC (690 TopMetal1
 spaces of 1.62 um against 1.64 between the top's straps over the lanes and
 the lanes' own). The DRC fault is fixed in the power script, which needs a
-new top from its power stage on. The timing faults led to a second ECO
-round, `12_eco_timing`, which make now runs after the ECO; see Open for
-how far it got. Scan shift through all 20 chains, MBIST from the TAP and the
+new top from its power stage on. A second ECO round (run 12), which repairs
+on the ECO's extracted wires and routes only what it changes, ended
+with a clean route and fewer capacitance misses but lost setup (-0.930
+ns), so the top's data of record stays at the ECO. Scan shift through all 20 chains, MBIST from the TAP and the
 four-state run pass on the final netlists, while flat timing and the
 clock skew across the hierarchy (0.802 ns against 0.7) fail. RTL freeze is
 declared at commit 54de168 (below).
@@ -96,9 +97,12 @@ the outline.
   net that it creates has no parasitics there, so a `sg13g2_buf_1` was
   judged fit to drive a net to all four lanes (677 fF). The stage
   `12_eco_timing` repairs again on the ECO's extracted wires without the
-  two weakest buffers and routes only the nets that it changes. It is
-  built by make after the ECO, and its state is given in the run 12
-  record.
+  two weakest buffers and routes only the nets that it changes (`make
+  TOP_FINAL_STAGE=12_eco_timing`). Run 12 routed it clean in 35 minutes
+  and cut the capacitance misses from 20 to 5, but setup fell to -0.930
+  ns through a delay cell that the repair used as a buffer, and 32 nets
+  broke the antenna rule. Delay cells are now left out of that repair and
+  antenna rounds follow the route; neither change has been run.
 * DRC of the top finds 690 TopMetal1 spaces of 1.62 um (1.64 required):
   the top's TopMetal1 pairs over the lanes were placed from the wrong edge
   of the lanes' straps. `flow/drm_top/power.tcl` now centres them in the
