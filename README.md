@@ -27,12 +27,13 @@ power and LVS, and fails setup (-0.720 ns on 13 endpoints), slew and
 capacitance on two buffers that the ECO added, and DRC (690 TopMetal1
 spaces of 1.62 um against 1.64 between the top's straps over the lanes and
 the lanes' own). The DRC fault is fixed in the power script, which needs a
-new top from its power stage on. A second ECO round (run 12), which repairs
-on the ECO's extracted wires and routes only what it changes, ended
-with a clean route and fewer capacitance misses but lost setup (-0.930
-ns), so the top's data of record stays at the ECO. Scan shift through all 20 chains, MBIST from the TAP and the
-four-state run pass on the final netlists, while flat timing and the
-clock skew across the hierarchy (0.802 ns against 0.7) fail. RTL freeze is
+new top from its power stage on. A second ECO round (run 12), which
+repairs on the ECO's extracted wires and routes only what it changes,
+ended with a clean route and fewer capacitance misses but lost setup
+(-0.930 ns), so the top's data of record stays at the ECO. Scan shift
+through all 20 chains, MBIST from the TAP and the four-state run pass on
+the final netlists, while flat timing and the clock skew across the
+hierarchy (0.802 ns against 0.7) fail. RTL freeze is
 declared at commit 54de168 (below).
 
 Figures are from run 11 for the top and run 10 for the lane unless the row
@@ -64,7 +65,7 @@ names another run.
 | top DRC (lanes as black boxes, signed off at their level) | clean | 690 TM1.b (TopMetal1 space 1.62 um, 1.64 required) at the lane strap columns; the other groups are clean | same |
 | top power, MBIST load | | 242.3 mW (4 x 51.7 mW lanes) | top sign-off, run 11 |
 | top power, full-load window | lighter than MBIST | 42.6 mW of the top's own; with the lanes' 4 x 45.6 mW, 225 mW by hand | `signoff run --only power,ir` at the workload load, run 7 |
-| top utilization | 54% within 2 points | 54.2% | `check_floorplan.py --final` on the routed top, run 10 |
+| top utilization | 54% within 2 points | 54.2% | `check_floorplan.py --final` on the top after its ECO, run 11 |
 | top hold buffers | under 10% of cell area | 0.57% (232 cells) | `scripts/hold_buffers.py`, run 11 |
 | die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004), 9.075 mm2 | runs 6 to 8 |
 | channel between lane columns | at most 30 um | 29.76 um | same |
