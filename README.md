@@ -195,6 +195,7 @@ netlist.
 | `make -k -j3 THREADS=8 signoff` | both levels to GDS, `signoff run` on each (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), and the project's own checks; the lane's sign-off runs beside the top's flow |
 | `make power-workload-lane power-workload-top` | sign-off's power and IR checks at the other load, over the workload's full-load window |
 | `make TOP_FINAL_STAGE=10_route build/drm_top/final.gds` | a stream of the routed top ahead of its ECO, for `signoff run -D stage=10_route` |
+| `make TOP_FINAL_STAGE=12_eco_timing signoff-top` | the top's data from its second ECO round (run 12), which is not the data of record |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC by mode, and the scan hand-off, in `build/handoff` |
 | `make gatesim gatesim-bad-inputs` | scan shift, MBIST from the TAP and four-state runs on the final netlists, and their planted faults |
 | `make phys-checks phys-bad-inputs` | flat timing, clock across the hierarchy, hold buffers, outline, chains, scan hand-off, and their planted faults |
