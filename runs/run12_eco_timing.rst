@@ -105,6 +105,9 @@ this run and have not been run. Because the round lost setup, the top's
 data of record stays at ``11_eco`` (``TOP_FINAL_STAGE``), and make builds
 the second round only when asked to.
 
-Scan shift through all 20 chains passes on ``12_eco_timing`` (1,655
-cycles). Not run on it: the full sign-off, MBIST and four-state runs, the
-project's physical checks and DRC.
+On ``12_eco_timing`` and the lane of run 10, scan shift through all 20
+chains passes (1,655 cycles), MBIST from the TAP passes in 5,131 cycles
+with the planted faults on both ports reported, and the four-state run
+passes. Not run on it: the full sign-off (so no DRC, LVS or IR), the
+project's physical checks and the planted-fault runs of the physical
+checks.
