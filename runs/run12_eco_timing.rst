@@ -99,9 +99,11 @@ The capacitance misses shrank, and the router ended clean, but setup got
 worse. The new worst path runs through ``fanout16345``, a
 ``sg13g2_dlygate4sd3_1`` of 1.74 ns on a 235 fF fanout net: with the two
 weakest buffers left out, the repair took a delay cell as its smallest
-buffer. The stage now leaves delay cells out until its hold repair. That
-change and the antenna rounds that follow its route were written after
-this run and have not been run. Because the round lost setup, the top's
+buffer. The stage now leaves delay cells out until its hold repair, which
+has not been run. Antenna rounds now follow its route. The same rounds,
+run apart on this run's database, took one round of 50 diodes and an
+incremental route of 982, 400, 383, 3 and 0 violations (29 min on four
+threads), after which no net broke the antenna rule. Because the round lost setup, the top's
 data of record stays at ``11_eco`` (``TOP_FINAL_STAGE``), and make builds
 the second round only when asked to.
 

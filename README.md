@@ -102,8 +102,9 @@ the outline.
   TOP_FINAL_STAGE=12_eco_timing`). Run 12 routed it clean in 35 minutes
   and cut the capacitance misses from 20 to 5, but setup fell to -0.930
   ns through a delay cell that the repair used as a buffer, and 32 nets
-  broke the antenna rule. Delay cells are now left out of that repair and
-  antenna rounds follow the route; neither change has been run.
+  broke the antenna rule. Delay cells are now left out of that repair,
+  which has not been run, and antenna rounds follow the route, which
+  cleared the 32 nets when run apart on run 12's database.
 * DRC of the top finds 690 TopMetal1 spaces of 1.62 um (1.64 required):
   the top's TopMetal1 pairs over the lanes were placed from the wrong edge
   of the lanes' straps. `flow/drm_top/power.tcl` now centres them in the
