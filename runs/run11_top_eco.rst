@@ -185,8 +185,15 @@ disagree by that much was not found in this run.
      - 15
      - 38
 
-Not run: the top's workload power run, ``phys-bad-inputs`` on this
-database, and DRC of the strict antenna deck.
+The eight planted faults of ``phys-bad-inputs`` (flat timing with a 15%
+derate, the clock check on its arrivals, hold buffers, four supply taps,
+a missing lockup latch, a chain ending on a synchronizer's first stage, the
+station's scan enable and a cut chain for the hand-off) each fail on this
+run's data with their own FAIL line. They were run from the target's
+commands by hand, since the target would also start both sign-off runs
+again.
+
+Not run: the top's workload power run and DRC of the strict antenna deck.
 
 Incremental routing
 -------------------
