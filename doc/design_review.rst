@@ -291,10 +291,18 @@ open items.
      - high
      - None yet. Probes on a copy of the RTL (not committed) gave 917
        cycles with eight entries and 743 with sixteen, so the queue is not
-       the only limiter. With the gate open, short segments start only
-       every 17 cycles after the first two, which points at the lane's
-       six-beat segment descriptor queue and its credit round trip to the
-       scheduler. That reading was not probed. Sixteen entries cost about
+       the only limiter. A second trace with sixteen entries shows the
+       other one in the top's frame scheduler, not in the descriptor
+       credits: its shared engine spends 17 cycles on each segment (table
+       read 4, row 2, region 1, column 1, rate-matching calculation 5,
+       three send beats), while the lane's descriptor queue is empty and
+       credits are free. A probe that also skips the calculation for a
+       segment without rate matching and starts it as the row arrives (12
+       cycles a segment) gave 700, 671, 669, 650 and 671 cycles for the
+       five splits, so the split with seven 1-symbol segments still fails
+       (its steady frames take 682). That probe passed the other twelve
+       bench runs. Passing every split needs an engine that overlaps table
+       reads, calculation and sending. Sixteen queue entries cost about
        490 flops a lane. The RTL is frozen, and a fix changes the lane, so
        it needs a new physical pass of both levels.
      - bench case ``uneven_segments`` (``make known-misses``), which fails
