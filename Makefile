@@ -99,19 +99,25 @@ $(BUILD)/%/reports/timing_mbist.txt: $(BUILD)/%/7_placed.odb flow/report_timing.
 $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb flow/detail_route.tcl $(COMMON)
 	$(call run_stage,$*,flow/detail_route.tcl,10_route)
 
-# The last violations are repaired on the routed database, and the affected nets routed again.
+# The lane's ECO repairs on its routed database as extracted and routes every wire again.
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb flow/eco.tcl $(COMMON)
 	$(call run_stage,$*,flow/eco.tcl,11_eco)
 
-# At the top the ECO's repair cannot see the wires of the nets that it creates, so a second round on the
-# ECO's extracted wires can follow, and it routes only the nets that it changed. Its first run (run 12)
-# fixed most of the capacitance misses but lost setup, so the top's data of record stays at 11_eco;
-# make TOP_FINAL_STAGE=12_eco_timing builds from the second round.
-$(TOP)/reports/11_eco.spef: $(TOP)/11_eco.odb flow/extract.tcl
-	$(call run_stage,drm_top,flow/extract.tcl,11_eco_extract,EXTRACT_STAGE=11_eco)
+# At the top the ECO repairs on the routed wires as extracted and routes again only the nets that it
+# changes, around the kept wires, so the extraction runs in a session of its own. The repair cannot see
+# the wires of the nets that it creates, so a second round on the first round's wires can follow
+# (make TOP_FINAL_STAGE=12_eco_timing).
+$(TOP)/reports/%.spef: $(TOP)/%.odb flow/extract.tcl
+	$(call run_stage,drm_top,flow/extract.tcl,$*_extract,EXTRACT_STAGE=$*)
 
-$(TOP)/12_eco_timing.odb: $(TOP)/11_eco.odb $(TOP)/reports/11_eco.spef flow/eco_timing.tcl flow/common.tcl flow/drm_top/settings.tcl constraints/drm_top/func.sdc
-	$(call run_stage,drm_top,flow/eco_timing.tcl,12_eco_timing)
+TOP_ECO := flow/eco_incremental.tcl flow/pin_buffers.tcl flow/drm_top/clock_trim.tcl flow/drm_top/lane_obstructions.tcl \
+	flow/common.tcl flow/drm_top/settings.tcl constraints/drm_top/func.sdc constraints/drm_top/clocks.sdc
+
+$(TOP)/11_eco.odb: $(TOP)/10_route.odb $(TOP)/reports/10_route.spef $(TOP_ECO)
+	$(call run_stage,drm_top,flow/eco_incremental.tcl,11_eco,ECO_FROM=10_route ECO_TO=11_eco)
+
+$(TOP)/12_eco_timing.odb: $(TOP)/11_eco.odb $(TOP)/reports/11_eco.spef $(TOP_ECO)
+	$(call run_stage,drm_top,flow/eco_incremental.tcl,12_eco_timing,ECO_FROM=11_eco ECO_TO=12_eco_timing)
 
 LANE_FINAL_STAGE ?= 11_eco
 TOP_FINAL_STAGE ?= 11_eco

@@ -1,6 +1,8 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-read_db $build/11_eco.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $build/$from.odb
 read_sdc constraints/$level/func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -9,21 +11,20 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # EXTRACTED PARASITICS
-# The extraction comes from a session of its own (flow/extract.tcl).
-read_extracted_parasitics $build/reports/11_eco.spef $build/reports/eco_timing
+# The extraction comes from a session of its own (flow/extract.tcl). A session that extracts leaves
+# the wires in an order that the detailed router cannot read (DRT-1010, run 11).
+read_extracted_parasitics $build/reports/$from.spef $build/reports/$to
 report_worst_slack -max
 report_worst_slack -min
 
-# REPAIR
-# The nets that a repair creates have no parasitics in this session, so the repair cannot see their
-# wires. In run 11's first ECO, repair_design put a sg13g2_buf_1 on the lane input bus, whose net runs to
-# all four lanes' pin fields, and sign-off read 677 fF on it (300 allowed) and 4.26 ns of slew. The
-# weakest buffers are therefore left out of this repair. With only those left out, the repair took a
-# delay cell as the smallest buffer, and one on a 235 fF fanout net set run 12's worst path (1.74 ns),
-# so delay cells are left out too until the hold repair.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
-remove_fillers
+set clock_pins [lsort -real -decreasing -index 1 [lmap pin [sta::all_registers -clock_pins] {list [get_full_name $pin] [get_property $pin slew_max]}]]
+foreach entry [lrange $clock_pins 0 4] {
+    puts "$to: clock pin slew [lindex $entry 1] ns at [lindex $entry 0]"
+}
+
+# CELL STATE
 # Pin swaps keep a cell's master and place, so its connections count too.
+remove_fillers
 proc cell_state {inst} {
     set connections [lmap iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -40,13 +41,34 @@ proc placement_signature {} {
     return $signature
 }
 set before [placement_signature]
+
+# CLOCK AND PIN BUFFERS
+# Each round names its new cells apart.
+set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing} $to]
+if {[file exists flow/$level/clock_trim.tcl]} {
+    source flow/$level/clock_trim.tcl
+}
+source flow/pin_buffers.tcl
+buffer_far_clock_pins $name_prefix $eco_clock_buffer $eco_clock_reach
+limit_clock_fanout $name_prefix $clock_fanout_limit
+buffer_sram_inputs $name_prefix $eco_sram_buffer
+global_connect
+
+# REPAIR
+# The nets that a repair creates have no parasitics in this session, so the repair cannot see their
+# wires. In run 11's ECO, repair_design put a sg13g2_buf_1 on the lane input bus, whose net runs to all
+# four lanes' pin fields, and sign-off read 677 fF on it (300 allowed) and 4.26 ns of slew. The weakest
+# buffers are therefore left out of this repair. With only those left out, the repair took a delay cell
+# as the smallest buffer, and one on a 235 fF fanout net set run 12's worst path (1.74 ns), so delay
+# cells are left out too until the hold repair.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move.
+# Cells that the ECO left alone are locked, so that only new and resized cells move.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -75,9 +97,11 @@ foreach inst $changed {
         }
     }
 }
-# The ECO's route ended with violations that its last passes of full length did not move (38 on 21
-# nets in run 11). Those nets are routed again too.
-set report [open $build/reports/eco_drc.rpt]
+
+# The route before this one stopped with violations that its last passes did not move (38 on 21 nets
+# after run 11's ECO), so the nets that they name are routed again too.
+set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt} $from]
+set report [open $build/reports/$previous_drc]
 foreach line [split [read $report] "\n"] {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     foreach source [regexp -all -inline {\S+} $sources] {
@@ -87,7 +111,7 @@ foreach line [split [read $report] "\n"] {
             set net [$block findNet [string map {\\ {}} $name]]
         }
         if {$net eq "NULL"} {
-            error "eco_timing: no net $name in the database"
+            error "$to: no net $name in the database"
         }
         if {[$net getSigType] in {SIGNAL CLOCK}} {
             dict set touched [$net getName] $net
@@ -103,11 +127,11 @@ dict for {name net} $touched {
         incr cleared
     }
 }
-puts "eco_timing: [llength $changed] cells new, resized or moved, $cleared nets routed again"
+puts "$to: [llength $changed] cells new, resized or moved, $cleared nets routed again"
 
 # GUIDES
 # The new global route serves the cleared nets alone. Every kept net gets back the guides that its
-# wires were routed on, as in the ECO's own route.
+# wires were routed on.
 set kept_guides [dict create]
 foreach net [$block getNets] {
     if {[dict exists $touched [$net getName]]} continue
@@ -119,10 +143,13 @@ foreach net [$block getNets] {
     dict set kept_guides [$net getName] $guides
 }
 
+if {[file exists flow/$level/lane_obstructions.tcl]} {
+    source flow/$level/lane_obstructions.tcl
+}
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_timing_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/${to}_congestion.rpt
 
 dict for {name guides} $kept_guides {
     set net [$block findNet $name]
@@ -134,24 +161,25 @@ dict for {name guides} $kept_guides {
         $guide setIsJumper $jumper
     }
 }
-puts "eco_timing: guides of [dict size $kept_guides] kept nets restored"
+puts "$to: guides of [dict size $kept_guides] kept nets restored"
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 42 -verbose 1 -droute_end_iter $route_end_iteration
+set route_args [list -output_drc $build/reports/${to}_drc.rpt -or_seed 42 -verbose 1 -droute_end_iter $route_end_iteration]
+detailed_route {*}$route_args
 
 # ANTENNAS
-# Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so the rounds of the ECO follow.
+# Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so repair rounds follow.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 10
-    detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 42 -verbose 1 -droute_end_iter $route_end_iteration
+    detailed_route {*}$route_args
 }
-check_antennas -report_file $build/reports/eco_timing_antennas.rpt
+check_antennas -report_file $build/reports/${to}_antennas.rpt
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
-    error "eco_timing: unrouted nets remain"
+    error "$to: unrouted nets remain"
 }
-write_db $build/12_eco_timing.odb
+write_db $build/$to.odb

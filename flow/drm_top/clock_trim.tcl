@@ -5,8 +5,10 @@
 # earliest register is earliest gets a delay buffer ahead of it, as long as its latest register stays
 # within the latest of the top, until every tap's earliest register is within clock_trim_window of that
 # latest one. The lane branch is padded by the same rule, with the lane's own shortest and longest clock
-# paths from its slow timing view. Raising the early side leaves the insertion as it was. Arrivals are
-# the late ones at the slow corner.
+# paths from its slow timing view. Raising the early side leaves the insertion as it was.
+# Arrivals are the mean of early and late at the slow corner, as the skew across the hierarchy is judged.
+# Run 11's trim read the top's late arrivals, 5% above the mean, padded the lane branch with three
+# buffers against them, and the skew across the hierarchy went from 0.606 to 0.802 ns.
 set block [ord::get_db_block]
 set trim_master [[ord::get_db] findMaster $lane_delay_buffer]
 
@@ -38,8 +40,15 @@ proc branch_sinks {net} {
     return $sinks
 }
 
+# The early arrival that the timer gives is the fast corner's, so the slow corner's mean comes from the
+# late arrival and the 5% derate of the constraints, which every stage of a clock path shares.
+set late_derate 1.05
+proc mean_arrival {pin} {
+    return [expr {[get_property $pin arrival_max_rise] / $::late_derate}]
+}
+
 proc arrivals {pins} {
-    return [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [lsort -real [lmap pin $pins {mean_arrival $pin}]]
 }
 
 # A delay buffer ahead of an instance's input, beside it.
@@ -92,7 +101,7 @@ set latest [lindex [arrivals $top_sinks] end]
 # Earliest and latest arrival below a branch; the lane branch counts the lane's own paths.
 proc branch_window {branch} {
     if {$branch eq $::lane_driver} {
-        set pin_arrival [get_property $::lane_pin arrival_max_rise]
+        set pin_arrival [mean_arrival $::lane_pin]
         return [list [expr {$pin_arrival + [dict get $::paths min]}] [expr {$pin_arrival + [dict get $::paths max]}]]
     }
     set times [arrivals [dict get $::branches $branch]]
@@ -111,7 +120,7 @@ while {$trims < 40} {
     }
     if {$earliest eq ""} break
     puts "clock_trim: [$earliest getName] from [format %.3f $earliest_first] ns, latest [format %.3f $latest] ns"
-    delay_ahead $earliest A clock_trim_$trims
+    delay_ahead $earliest A ${name_prefix}_clock_trim_$trims
     incr trims
 }
 foreach branch [list {*}[dict keys $branches] $lane_driver] {
