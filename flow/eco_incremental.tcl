@@ -52,6 +52,8 @@ source flow/pin_buffers.tcl
 buffer_far_clock_pins $name_prefix $eco_clock_buffer $eco_clock_reach
 limit_clock_fanout $name_prefix $clock_fanout_limit
 buffer_sram_inputs $name_prefix $eco_sram_buffer
+buffer_sram_outputs $name_prefix $eco_sram_buffer $eco_sram_output_reach
+buffer_bare_inputs $name_prefix $eco_port_buffer
 global_connect
 
 # REPAIR

@@ -87,6 +87,89 @@ proc buffer_sram_inputs {prefix master} {
     return $count
 }
 
+# SRAM OUTPUTS
+# An SRAM output may drive at most 64 fF. Two of the top's table outputs run to a multiplexer over 300 um
+# away, and sign-off read up to 71.8 fF on them where the ECO's repair left them alone (run 13). Each
+# output whose farthest load is beyond reach_limit gets a buffer beside its pin, which then drives the
+# long net.
+proc buffer_sram_outputs {prefix master reach_limit} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set macro_box [$inst getBBox]
+        set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set pin_box [$iterm getBBox]
+            set reach 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} continue
+                lassign [[$other getInst] getLocation] x y
+                set reach [expr {max($reach, abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]))}]
+            }
+            if {[ord::dbu_to_microns $reach] <= $reach_limit} continue
+            set name "${prefix}_sram_output_buffer_$count"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set step [ord::microns_to_dbu 10.0]
+            set y [expr {[$pin_box yMin] > $macro_middle ? [$pin_box yMax] + $step : [$pin_box yMin] - $step}]
+            $buffer setLocation [$pin_box xMin] $y
+            $buffer setPlacementStatus PLACED
+            set local [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $local
+            [$buffer findITerm A] connect $local
+            [$buffer findITerm X] connect $net
+            incr count
+        }
+    }
+    puts "$prefix: $count SRAM outputs buffered"
+    return $count
+}
+
+# INPUT PORTS WITHOUT A BUFFER
+# buffer_ports skips the inputs that case analysis holds, so scan_mode drove its twelve cells straight
+# from its pin across the die, the route hung 65 antenna diodes on that net, and sign-off read 2.59 ns of
+# slew on it (2.51 allowed, run 13). Such an input gets a buffer beside its pin. The diodes go with it,
+# because the buffer's drain now ends the long net, and the antenna rounds after the route add any that
+# are still needed.
+proc buffer_bare_inputs {prefix master} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set net [$bterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+        set name "${prefix}_port_buffer_$count"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set pin_box [$bterm getBBox]
+        set die [$block getDieArea]
+        set step [ord::microns_to_dbu 5.0]
+        set x [expr {min(max([$pin_box xMin], [$die xMin] + $step), [$die xMax] - $step)}]
+        set y [expr {min(max([$pin_box yMin], [$die yMin] + $step), [$die yMax] - $step)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set local [odb::dbNet_create $block ${name}_net]
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[[$load getMaster] getName] eq "sg13g2_antennanp"} {
+                odb::dbInst_destroy $load
+                incr diodes
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $local
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $local
+        puts "$prefix: [$bterm getName] now drives $name, [llength [$local getITerms]] pins behind it, $diodes diodes removed"
+        incr count
+    }
+    return $count
+}
+
 # CLOCK FANOUT
 # Hung on the driver's input, the far pins' buffers added loads to the net above, and run 10's top had
 # 20 clock buffers over the Liberty fanout limit of 8 (18 at worst). On a net over the limit, the two

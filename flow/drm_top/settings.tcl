@@ -107,3 +107,5 @@ set eco_setup_margin 0.2
 set eco_clock_reach 250.0
 set eco_clock_buffer sg13g2_buf_8
 set eco_sram_buffer sg13g2_buf_4
+set eco_sram_output_reach 150.0
+set eco_port_buffer sg13g2_buf_16
