@@ -33,6 +33,9 @@ if {[info exists route_pin_buffers] && $route_pin_buffers} {
     buffer_far_clock_pins route $eco_clock_buffer $eco_clock_reach
     limit_clock_fanout route $clock_fanout_limit
     buffer_sram_inputs route $eco_sram_buffer
+    buffer_sram_outputs route $eco_sram_buffer $eco_sram_output_reach
+    buffer_bare_inputs route $eco_port_buffer
+    protect_lane_edges route $lane_master
     global_connect
     detailed_placement -max_displacement $legal_displacement
     global_route -end_incremental

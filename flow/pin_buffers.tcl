@@ -170,6 +170,48 @@ proc buffer_bare_inputs {prefix master} {
     return $count
 }
 
+# LANE EDGES
+# The lane's abstract carries no antenna areas, so check_antennas passes nets that cross a lane's edge.
+# The kit's antenna deck, read strictly as the platform notes advise, found gates at the lanes' pin fields
+# of run 11's top with up to 1,109 um2 of metal per um2 of gate (200 allowed). Every lane input gets a
+# diode beside its pin, and every top gate that a lane output drives gets one beside it.
+proc protect_lane_edges {prefix lane_master} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set offset [ord::microns_to_dbu 4.0]
+    set count 0
+    foreach lane [instances_of $lane_master] {
+        set outline [$lane getBBox]
+        foreach iterm [$lane getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set places {}
+            if {[$iterm isInputSignal]} {
+                set pin [$iterm getBBox]
+                if {[$pin yMax] >= [$outline yMax]} {
+                    lappend places [list [$pin xMin] [expr {[$outline yMax] + $offset}]]
+                } else {
+                    lappend places [list [$pin xMin] [expr {[$outline yMin] - 2 * $offset}]]
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                foreach other [$net getITerms] {
+                    if {![$other isInputSignal] || [[[$other getInst] getMaster] isBlock]} continue
+                    lappend places [[$other getInst] getLocation]
+                }
+            }
+            foreach place $places {
+                set cell [odb::dbInst_create $block $diode "${prefix}_lane_diode_$count"]
+                $cell setLocation {*}$place
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+                incr count
+            }
+        }
+    }
+    puts "$prefix: $count diodes at the lane edges"
+    return $count
+}
+
 # CLOCK FANOUT
 # Hung on the driver's input, the far pins' buffers added loads to the net above, and run 10's top had
 # 20 clock buffers over the Liberty fanout limit of 8 (18 at worst). On a net over the limit, the two
