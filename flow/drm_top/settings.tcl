@@ -98,6 +98,7 @@ set routing_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.0 TopMetal1 
 # stage routes the nets of the violations that are left again.
 set route_end_iteration 8
 set antenna_route_end_iteration 3
+set route_repairs_in_eco 1
 
 # ECO
 set eco_slew_margin 20
