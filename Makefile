@@ -105,8 +105,8 @@ $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb flow/eco.tcl $(COMMON)
 
 # At the top the ECO repairs on the routed wires as extracted and routes again only the nets that it
 # changes, around the kept wires, so the extraction runs in a session of its own. The repair cannot see
-# the wires of the nets that it creates, so a second round on the first round's wires can follow
-# (make TOP_FINAL_STAGE=12_eco_timing).
+# the wires of the nets that it creates, so a second round reads the first round's wires. The second
+# round is the top's final stage (run 13).
 $(TOP)/reports/%.spef: $(TOP)/%.odb flow/extract.tcl
 	$(call run_stage,drm_top,flow/extract.tcl,$*_extract,EXTRACT_STAGE=$*)
 
@@ -120,7 +120,7 @@ $(TOP)/12_eco_timing.odb: $(TOP)/11_eco.odb $(TOP)/reports/11_eco.spef $(TOP_ECO
 	$(call run_stage,drm_top,flow/eco_incremental.tcl,12_eco_timing,ECO_FROM=11_eco ECO_TO=12_eco_timing)
 
 LANE_FINAL_STAGE ?= 11_eco
-TOP_FINAL_STAGE ?= 11_eco
+TOP_FINAL_STAGE ?= 12_eco_timing
 $(LANE)/final.def: $(LANE)/$(LANE_FINAL_STAGE).odb flow/write_def.tcl
 	$(call run_stage,drm_lane,flow/write_def.tcl,write_def,FINAL_STAGE=$(LANE_FINAL_STAGE))
 

@@ -209,3 +209,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0 after the route; 32 antenna nets
      - not read
+   * - `run 13 <run13_incremental_eco.rst>`_
+     - drm_top
+     - 54de168
+     - incremental ECO in two rounds on run 10's route, GDS, full sign-off (FAIL: 690 TM1.b from run 10's power grid; size, equivalence and gate-level runs redone apart)
+     - +0.218
+     - 0.00
+     - +0.050 (fast)
+     - 0
+     - 0 after the route; 690 in sign-off DRC
+     - 668,038
+   * - `run 14 <run14_top_from_power.rst>`_
+     - drm_top
+     - 54de168
+     - new top from its power stage with the strap fix; first route stopped in an antenna round, second routed to 0 violations, ECO first round still running when recorded
+     - +0.40 (global route)
+     - 0.00
+     - +0.05 (global route)
+     - 0
+     - 0 after the route; sign-off not run
+     - 668,038

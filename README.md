@@ -10,7 +10,7 @@ row by row to the channel decoders. Four identical hardened lanes
 (`drm_lane`) sit under the top (`drm_top`), with 18 SRAMs, full scan,
 launch-on-capture test clocking and MBIST through an IEEE 1149.1 TAP.
 
-![drm_top after its ECO (run 11): four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run11_drm_top_eco.png)
+![drm_top after its ECO (run 13): four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run13_drm_top_eco.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,24 +19,19 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The lane is signed off: its run 10 sign-off gives SIGNOFF PASS in all four
-modes at both corners. The top is not. Run 11 took run 10's routed top
-through its ECO (commit ca7d0c6 for the flow, RTL 54de168) and signed it
-off in full for the first time. It passes 26 checks, among them the bench,
-mutants, coverage, equivalence, crossings, hold, clocks, routing, IR drop,
-power and LVS, and fails setup (-0.720 ns on 13 endpoints), slew and
-capacitance on two buffers that the ECO added, and DRC (690 TopMetal1
-spaces of 1.62 um against 1.64 between the top's straps over the lanes and
-the lanes' own). The DRC fault is fixed in the power script, which needs a
-new top from its power stage on. A second ECO round (run 12), which
-repairs on the ECO's extracted wires and routes only what it changes,
-ended with a clean route and fewer capacitance misses but lost setup
-(-0.930 ns), so the top's data of record stays at the ECO. Scan shift
-through all 20 chains, MBIST from the TAP and the four-state run pass on
-the final netlists, while flat timing and the clock skew across the
-hierarchy (0.802 ns against 0.7) fail. RTL freeze is
-declared at commit 54de168 (below).
+modes at both corners. The top is not. Run 13 took run 10's routed top
+through the top's new ECO, which repairs on the extracted wires and routes
+only what it changes, in two rounds (flow at commit ae2732c, RTL 54de168),
+and signed it off in full. Setup (+0.218 ns), hold (+0.050 ns), slew,
+capacitance and fanout, clocks, routing, antennas, IR drop, power, LVS,
+mutants and coverage pass. DRC fails only on the 690 TopMetal1 spaces of 1.62 um (1.64 required) that run 10's power grid carries between the top's straps over the lanes and the lanes' own. The power script has
+carried the fix since run 11, and a new top from its power stage on (run
+14) was still in its detailed route when these figures were taken, so the
+fix has not yet been signed off on a routed top. Scan shift through all 20
+chains, MBIST from the TAP and the four-state run pass on run 13's
+netlists. Flat timing of the whole hierarchy passes, and the clock skew across it is 0.585 ns. RTL freeze is declared at commit 54de168 (below).
 
-Figures are from run 11 for the top and run 10 for the lane unless the row
+Figures are from run 13 for the top and run 10 for the lane unless the row
 names another run.
 
 | target | limit | measured | where |
@@ -56,30 +51,31 @@ names another run.
 | lane IR drop at the MBIST load | 0.5% of the 2% | 0.035% | lane sign-off, run 10 |
 | lane utilization | 52% within 2 points | 52.5% | `check_floorplan.py --final`, run 10 |
 | lane hold buffers | under 10% of cell area | 1.33% (543 cells) | `scripts/hold_buffers.py`, run 10 |
-| top setup / hold | 0 / 0 | -0.720 ns (13 endpoints, `dec_ready` through a `sg13g2_buf_1` that the ECO added) / +0.042 ns | top sign-off, run 11 |
-| top clocks (slew, port skew), lane abstract | clean | pass (clock pin slew 56.9 ps at the typical corner) | same |
-| top electrical | clean | 41 pins over slew and 20 over capacitance, from a `sg13g2_buf_1` that the ECO put on the lane input bus (677 fF, 300 allowed); fanout passes | same |
-| top routing, antennas | clean | pass (the router's own check lists 38 violations along the spine) | same |
+| top sign-off, four modes, both corners | SIGNOFF PASS | FAIL on DRC alone (690 TM1.b); size, equivalence and the gate-level runs, which stopped on a missing netlist in the full run, pass in runs of their own | top sign-off, run 13 |
+| top setup / hold | 0 / 0 | +0.218 / +0.050 ns | top sign-off, run 13 |
+| top clocks (slew, port skew), lane abstract | clean | pass | same |
+| top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same |
+| top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags the lane edges (see Open) | same |
 | top LVS | clean | pass | same |
-| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.63% (VDD), 0.70% (VSS) | same |
-| top DRC (lanes as black boxes, signed off at their level) | clean | 690 TM1.b (TopMetal1 space 1.62 um, 1.64 required) at the lane strap columns; the other groups are clean | same |
-| top power, MBIST load | | 242.3 mW (4 x 51.7 mW lanes) | top sign-off, run 11 |
+| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.63% (VDD), 0.71% (VSS) | same |
+| top DRC (lanes as black boxes, signed off at their level) | clean | 690 TM1.b (TopMetal1 space 1.62 um, 1.64 required) at the lane strap columns, from run 10's power grid; the other groups are clean | same |
+| top power, MBIST load | | 242.3 mW (4 x 51.7 mW lanes) | top sign-off, run 13 |
 | top power, full-load window | lighter than MBIST | 42.6 mW of the top's own; with the lanes' 4 x 45.6 mW, 225 mW by hand | `signoff run --only power,ir` at the workload load, run 7 |
-| top utilization | 54% within 2 points | 54.2% | `check_floorplan.py --final` on the top after its ECO, run 11 |
-| top hold buffers | under 10% of cell area | 0.57% (232 cells) | `scripts/hold_buffers.py`, run 11 |
+| top utilization | 54% within 2 points | 54.3% | `check_floorplan.py --final` on the top of run 13 |
+| top hold buffers | under 10% of cell area | 0.62% (251 cells) | `scripts/hold_buffers.py`, run 13 |
 | die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004), 9.075 mm2 | runs 6 to 8 |
 | channel between lane columns | at most 30 um | 29.76 um | same |
 | scan chains within 10% of the longest | 10% | 1,357 (top) to 1,399 (lane), 3.0% | placement |
-| scan shift through all 20 chains | every chain | pass, 1,655 shift cycles | top of run 11 and lane of run 10, `scripts/scan_shift_sim.py` |
+| scan shift through all 20 chains | every chain | pass, 1,655 shift cycles | top of run 13 and lane of run 10, `scripts/scan_shift_sim.py` |
 | MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; faults planted on port A and port B of lane 0's frame buffer 0 reported | same netlists, `scripts/mbist_sim.py` |
 | four-state simulation after reset | no unknown control output | pass (415 cycles from mid-reset) | same netlists, `scripts/four_state_sim.py` |
-| flat timing of the hierarchy, both corners, four modes | 0 / 0 | setup -1.100 ns (36 endpoints), hold -0.023 ns at the fast corner in shift (one endpoint) | `scripts/flat_timing.py`, run 11 |
-| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.814 ns / 0.802 ns (run 10 before the ECO: 4.581 / 0.606) | `scripts/clock_hierarchy.py`, run 11 |
-| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 224 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py`, run 11 |
+| flat timing of the hierarchy, both corners, four modes | 0 / 0 | pass: setup +0.002 ns at the slow corner, hold +0.019 ns at the fast corner | `scripts/flat_timing.py`, run 13 |
+| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.706 ns / 0.585 ns | `scripts/clock_hierarchy.py`, run 13 |
+| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 224 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py`, run 13 |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
 both levels in `runs/signoff.csv`: the lane's from its run 10 sign-off, the
-top's from its run 11 sign-off.
+top's from its run 13 sign-off.
 
 ## RTL freeze
 
@@ -92,47 +88,52 @@ the outline.
 
 ## Open
 
-* The top's sign-off (run 11) fails setup by 0.720 ns and slew and
-  capacitance on the lane input bus, all on buffers that the ECO's own
-  repair added: its session reads the extraction of the old wires, and a
-  net that it creates has no parasitics there, so a `sg13g2_buf_1` was
-  judged fit to drive a net to all four lanes (677 fF). The stage
-  `12_eco_timing` repairs again on the ECO's extracted wires without the
-  two weakest buffers and routes only the nets that it changes (`make
-  TOP_FINAL_STAGE=12_eco_timing`). Run 12 routed it clean in 35 minutes
-  and cut the capacitance misses from 20 to 5, but setup fell to -0.930
-  ns through a delay cell that the repair used as a buffer, and 32 nets
-  broke the antenna rule. Delay cells are now left out of that repair,
-  which has not been run, and antenna rounds follow the route, which
-  cleared the 32 nets when run apart on run 12's database.
-* DRC of the top finds 690 TopMetal1 spaces of 1.62 um (1.64 required):
-  the top's TopMetal1 pairs over the lanes were placed from the wrong edge
-  of the lanes' straps. `flow/drm_top/power.tcl` now centres them in the
-  free half of the pitch (6.12 um each side), which takes a new top from
-  its power stage on.
-* The ECO's clock trim delayed the lane branch by three buffers, and the
-  skew across the hierarchy went from 0.606 ns (routed top) to 0.802 ns,
-  with the lanes' registers now the latest sinks. The trim reads the lane's
-  clock paths from its timing view, and why that reading and flat timing
-  differ by this much is not known yet. Flat timing also misses setup
-  (-1.100 ns) and hold in shift (-0.023 ns at one endpoint).
+* DRC of run 13's top finds 690 TopMetal1 spaces of 1.62 um (1.64
+  required) at the lane strap columns, from run 10's power grid: the
+  top's TopMetal1 pairs over the lanes were placed from the wrong edge of
+  the lanes' straps. `flow/drm_top/power.tcl` centres them in the free half
+  of the pitch (6.12 um each side). Run 14 builds the top again from its
+  power stage with that fix and with the lane-edge diodes below; its first
+  detailed route was stopped after an antenna round ran on one thread for
+  over an hour, and its second was still routing when this was written, so
+  no routed top with the fix has been signed off.
+* The kit's antenna deck, read strictly as the platform notes advise (a
+  driver that only a higher metal joins does not protect a gate), flags
+  gates at the lanes' pin fields in run 11's GDS, with ratios of 203 to
+  1,109 against 200 on up to 576 nets. The lane's abstract carries no
+  antenna areas, so neither check_antennas nor sign-off's antenna check
+  sees them. The top's global route stage now puts a diode beside every
+  lane input and beside every top gate that a lane output drives (961 on
+  run 14's tree). No GDS built that way has been checked with the strict
+  deck yet.
+* Flat timing of run 13 passes setup by only 2 ps at the slow corner,
+  where the top's own sign-off reads +0.218 ns against the lane's timing
+  view. The clock trim reads the lane's clock paths from that view, and
+  flat timing puts the lane's registers about 0.1 ns later than the trim
+  does, most likely the effect of the slew at the lane's clock pin (0.38
+  to 0.41 ns), on which the view's paths do not depend. The trim's window
+  leaves room for this,
+  and the skew across the hierarchy is 0.585 ns, but the margin of flat
+  setup is not understood path by path yet.
 * The frame period target of 680 cycles is met only with equal segments.
   Case `uneven_segments` plays five uneven splits of the 2,400-symbol frame
   into eight unpunctured 10 ms segments, and every split fails: 957 cycles
   with seven segments of 1 and one of 2,393, and 907 to 952 for the others.
-  A trace shows the rate dematcher waiting for an entry of the TTI reader's
-  four-entry job queue for 305 of 956 cycles. Probes on a copy of the RTL
-  gave 917 cycles with eight entries and 743 with sixteen, so a second
-  limiter remains (review row R28). The RTL is frozen, so the case stays
-  out of the sign-off bench and runs in `make known-misses`.
+  Two limiters were traced (review row R28). The rate dematcher waits for
+  an entry of the TTI reader's four-entry job queue for 305 of 956 cycles,
+  and the top's frame scheduler spends 17 cycles on each segment. Probes on
+  a copy of the RTL with sixteen queue entries and a 12-cycle scheduler
+  gave 700, 671, 669, 650 and 671 cycles, so passing every split needs a
+  scheduler that overlaps its table reads, calculation and sending. The
+  RTL is frozen, so the case stays out of the sign-off bench and runs in
+  `make known-misses`.
 * `make signoff` from an empty build folder has not been completed in one
   session. Run 10 took the lane to SIGNOFF PASS in under two and a half
-  hours and the top to its routed database in 4 h 31 min. The top's ECO
-  then routes every wire again (2 h 0 min in run 11) and its sign-off
-  takes 86 minutes more. Run 11 showed that the detailed router can route a
-  few nets incrementally on the top once the extraction is kept out of its
-  session, which the second ECO round uses; the first ECO still routes
-  every wire again.
+  hours. The top's route is the longest step: run 14's first try needed
+  96 minutes for its main passes on eleven threads. The top's ECO now
+  routes only what it changes (97 minutes on four threads for run 13's
+  first round, 53 on eight for its second), and the top's sign-off takes
+  about 80 minutes more.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
   takes a lane's power only from a full run of the lane, and the lane's
   workload figure comes from a run of power and IR alone. The top's
@@ -196,7 +197,7 @@ netlist.
 | `make -k -j3 THREADS=8 signoff` | both levels to GDS, `signoff run` on each (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), and the project's own checks; the lane's sign-off runs beside the top's flow |
 | `make power-workload-lane power-workload-top` | sign-off's power and IR checks at the other load, over the workload's full-load window |
 | `make TOP_FINAL_STAGE=10_route build/drm_top/final.gds` | a stream of the routed top ahead of its ECO, for `signoff run -D stage=10_route` |
-| `make TOP_FINAL_STAGE=12_eco_timing signoff-top` | the top's data from its second ECO round (run 12), which is not the data of record |
+| `make TOP_FINAL_STAGE=11_eco signoff-top` | the top after the first of its two ECO rounds |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC by mode, and the scan hand-off, in `build/handoff` |
 | `make gatesim gatesim-bad-inputs` | scan shift, MBIST from the TAP and four-state runs on the final netlists, and their planted faults |
 | `make phys-checks phys-bad-inputs` | flat timing, clock across the hierarchy, hold buffers, outline, chains, scan hand-off, and their planted faults |
