@@ -172,9 +172,9 @@ proc buffer_bare_inputs {prefix master} {
 
 # LANE EDGES
 # The lane's abstract carries no antenna areas, so check_antennas passes nets that cross a lane's edge.
-# The kit's antenna deck, read strictly as the platform notes advise, found gates at the lanes' pin fields
-# of run 11's top with up to 1,109 um2 of metal per um2 of gate (200 allowed). Every lane input gets a
-# diode beside its pin, and every top gate that a lane output drives gets one beside it.
+# The kit's antenna deck, read strictly as the platform notes advise, flagged 576 gates at the lanes' pin
+# fields of run 11's top. Every lane input gets a diode beside its pin, and every top gate that a lane
+# output drives gets one beside it.
 proc protect_lane_edges {prefix lane_master} {
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster sg13g2_antennanp]

@@ -40,11 +40,12 @@ Lane edges and bare ports ahead of routing
 
 The kit's antenna deck, read strictly as the platform's notes advise (a
 driver that only a higher metal joins does not protect a gate), was run on
-run 11's top GDS apart from sign-off (41 minutes on one thread). It flags
-gates at the lanes' pin fields, with ratios of metal to gate area of 203 to
-1,109 against 200, on 20 nets at Metal2, 118 at Metal3 and 572 to 576 at
-Metal4 and above. The lane's abstract carries no antenna areas, so neither
-check_antennas nor sign-off sees these nets. The top's global route stage
+run 11's top GDS apart from sign-off (41 minutes). It flags 20 gates at
+Metal2, 118 at Metal3 and 572 to 576 at Metal4 and above, all within 50 um
+of the spine's edges, where the lanes' pin fields are, and the report's
+values for them reach about 2,400 against a ratio of 200. The lane's
+abstract carries no antenna areas, so neither check_antennas nor sign-off
+sees these nets. The top's global route stage
 now places a diode beside every lane input pin and beside every top gate
 that a lane output drives, and also places the ``scan_mode`` and SRAM
 output buffers that run 13's ECO had to add. On this run's tree it placed

@@ -24,12 +24,15 @@ through the top's new ECO, which repairs on the extracted wires and routes
 only what it changes, in two rounds (flow at commit ae2732c, RTL 54de168),
 and signed it off in full. Setup (+0.218 ns), hold (+0.050 ns), slew,
 capacitance and fanout, clocks, routing, antennas, IR drop, power, LVS,
-mutants and coverage pass. DRC fails only on the 690 TopMetal1 spaces of 1.62 um (1.64 required) that run 10's power grid carries between the top's straps over the lanes and the lanes' own. The power script has
-carried the fix since run 11, and a new top from its power stage on (run
-14) was still in its detailed route when these figures were taken, so the
-fix has not yet been signed off on a routed top. Scan shift through all 20
-chains, MBIST from the TAP and the four-state run pass on run 13's
-netlists. Flat timing of the whole hierarchy passes, and the clock skew across it is 0.585 ns. RTL freeze is declared at commit 54de168 (below).
+mutants and coverage pass. DRC fails only on the 690 TopMetal1 spaces of
+1.62 um (1.64 required) that run 10's power grid carries between the top's
+straps over the lanes and the lanes' own. The power script has carried the
+fix since run 11, and a new top from its power stage on (run 14) was routed
+but still in its ECO when these figures were taken, so the fix has not yet
+been signed off on a routed top. Scan shift through all 20 chains, MBIST
+from the TAP and the four-state run pass on run 13's netlists. Flat timing
+of the whole hierarchy passes, and the clock skew across it is 0.585 ns.
+RTL freeze is declared at commit 54de168 (below).
 
 Figures are from run 13 for the top and run 10 for the lane unless the row
 names another run.
@@ -88,33 +91,34 @@ the outline.
 
 ## Open
 
-* DRC of run 13's top finds 690 TopMetal1 spaces of 1.62 um (1.64
-  required) at the lane strap columns, from run 10's power grid: the
-  top's TopMetal1 pairs over the lanes were placed from the wrong edge of
-  the lanes' straps. `flow/drm_top/power.tcl` centres them in the free half
-  of the pitch (6.12 um each side). Run 14 builds the top again from its
-  power stage with that fix and with the lane-edge diodes below; its first
+* DRC of run 13's top finds 690 TopMetal1 spaces of 1.62 um (1.64 required)
+  at the lane strap columns, from run 10's power grid: the top's TopMetal1
+  pairs over the lanes were placed from the wrong edge of the lanes'
+  straps. `flow/drm_top/power.tcl` centres them in the free half of the
+  pitch (6.12 um each side). Run 14 builds the top again from its power
+  stage with that fix and with the lane-edge diodes below. Its first
   detailed route was stopped after an antenna round ran on one thread for
-  over an hour, and its second was still routing when this was written, so
-  no routed top with the fix has been signed off.
+  over an hour. Its second routed to 0 violations in 74 minutes, and its
+  ECO was still running when this was written, so no routed top with the
+  fix has been signed off.
 * The kit's antenna deck, read strictly as the platform notes advise (a
-  driver that only a higher metal joins does not protect a gate), flags
-  gates at the lanes' pin fields in run 11's GDS, with ratios of 203 to
-  1,109 against 200 on up to 576 nets. The lane's abstract carries no
-  antenna areas, so neither check_antennas nor sign-off's antenna check
-  sees them. The top's global route stage now puts a diode beside every
-  lane input and beside every top gate that a lane output drives (961 on
-  run 14's tree). No GDS built that way has been checked with the strict
-  deck yet.
-* Flat timing of run 13 passes setup by only 2 ps at the slow corner,
-  where the top's own sign-off reads +0.218 ns against the lane's timing
-  view. The clock trim reads the lane's clock paths from that view, and
-  flat timing puts the lane's registers about 0.1 ns later than the trim
-  does, most likely the effect of the slew at the lane's clock pin (0.38
-  to 0.41 ns), on which the view's paths do not depend. The trim's window
-  leaves room for this,
-  and the skew across the hierarchy is 0.585 ns, but the margin of flat
-  setup is not understood path by path yet.
+  driver that only a higher metal joins does not protect a gate), flags 576
+  gates in run 11's GDS, every one within 50 um of the spine's edges, where
+  the lanes' pins are (460 of them within 25 um). The report's values for
+  them reach about 2,400 against a ratio of 200. The lane's abstract
+  carries no antenna areas, so neither check_antennas nor sign-off's
+  antenna check sees them. The top's global route stage now puts a diode
+  beside every lane input and beside every top gate that a lane output
+  drives (961 on run 14's tree). No GDS built that way has been checked
+  with the strict deck yet.
+* Flat timing of run 13 passes setup by only 2 ps at the slow corner, where
+  the top's own sign-off reads +0.218 ns against the lane's timing view.
+  The clock trim reads the lane's clock paths from that view, and flat
+  timing puts the lane's registers about 0.1 ns later than the trim does,
+  most likely the effect of the slew at the lane's clock pin (0.38 to 0.41
+  ns), on which the view's paths do not depend. The trim's window leaves
+  room for this, and the skew across the hierarchy is 0.585 ns, but the
+  margin of flat setup is not understood path by path yet.
 * The frame period target of 680 cycles is met only with equal segments.
   Case `uneven_segments` plays five uneven splits of the 2,400-symbol frame
   into eight unpunctured 10 ms segments, and every split fails: 957 cycles
