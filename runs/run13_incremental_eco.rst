@@ -202,9 +202,10 @@ On run 13's netlists and the lane of run 10, scan shift through all 20
 chains passes (1,655 cycles, with the top's chain file of run 10, whose
 scan stitch this database keeps), MBIST from the TAP passes in 5,131
 cycles with the faults planted on both ports reported, and the four-state
-run passes. The project's physical checks are summed up above. Not run on
-this top: the planted-fault runs of the physical checks and of the
-gate-level runs, the top's workload power run, and the strict antenna
+run passes. The project's physical checks are summed up above, and each
+of their planted faults (``make phys-bad-inputs``) fails as planted on
+this top's data. Not run on this top: the planted-fault runs of the
+gate-level checks, the top's workload power run, and the strict antenna
 deck. This top cannot be rebuilt exactly by make, because its first round
 ran a trim that was never committed and its second round ran twice; the
 top that make builds is run 14's.
