@@ -72,8 +72,11 @@ arrivals at the slow corner):
    clock_trim: clock_lane_driver 4.198 to 4.617 ns
    clock_trim: 5 delay buffers, top registers up to 4.684 ns
 
-Its incremental route ran 1,230, 22, 2 and 2 violations in its first
-passes. The round had not ended when this record was written.
+Its incremental route ran 1,230, 22, 2, 2 and 0 violations. The first
+antenna round found 33 nets and added 47 diodes, and its route ran 2,183
+to 0 violations; the second found 3 nets and added 11 diodes. The round
+had not ended when this record was written, after an hour on eight
+threads.
 
 Not run on this top: its second ECO round, the stream, sign-off (so the
 TopMetal1 fix has not been read by sign-off's DRC on a routed top), the
