@@ -113,12 +113,14 @@ the outline.
   with the strict deck yet.
 * Flat timing of run 13 passes setup by only 2 ps at the slow corner, where
   the top's own sign-off reads +0.218 ns against the lane's timing view.
-  The clock trim reads the lane's clock paths from that view, and flat
-  timing puts the lane's registers about 0.1 ns later than the trim does,
-  most likely the effect of the slew at the lane's clock pin (0.38 to 0.41
-  ns), on which the view's paths do not depend. The trim's window leaves
-  room for this, and the skew across the hierarchy is 0.585 ns, but the
-  margin of flat setup is not understood path by path yet.
+  The worst flat path is the `dec_ready` input into the merger's `filled`
+  flags. Its budget of 4.3 ns counts from the register that
+  `at_mean_arrival` picks as the clock's mean arrival. In the flat session
+  that mean takes in the lanes' 22,000 registers, and the pick is a lane 2
+  register at 4.746 ns. In the top's sign-off the lanes are timing views,
+  and the pick is a merger register at 4.620 ns (flat arrival). The port
+  paths therefore lose about 0.13 ns in flat timing, and the rest of the
+  difference was not traced path by path.
 * The frame period target of 680 cycles is met only with equal segments.
   Case `uneven_segments` plays five uneven splits of the 2,400-symbol frame
   into eight unpunctured 10 ms segments, and every split fails: 957 cycles
@@ -139,9 +141,13 @@ the outline.
   first round, 53 on eight for its second), and the top's sign-off takes
   about 80 minutes more.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
-  takes a lane's power only from a full run of the lane, and the lane's
-  workload figure comes from a run of power and IR alone. The top's
-  workload total (225 mW, run 7) is therefore summed by hand.
+  takes a lane's power only from a lane run that says PASS, and the lane's
+  workload figure comes from a run of power and IR alone. A full sign-off
+  of run 10's lane at the workload load was tried: every check passed but
+  `record`, which holds the run to the recorded MBIST figures (45.563 mW
+  against 51.696 mW), so that run cannot stand as the lane's report at the
+  top either. The top's workload total (225 mW, run 7) is therefore summed
+  by hand. It stays below the MBIST load, which is the one signed off.
 * `ring_rst_n` releases the ring station's two input stages directly, so
   that they hold a packet that starts in the first cycle after the release.
   This is safe only while `ring_in_valid` is low at the release, which the
