@@ -119,6 +119,11 @@ $(TOP)/11_eco.odb: $(TOP)/10_route.odb $(TOP)/reports/10_route.spef $(TOP_ECO)
 $(TOP)/12_eco_timing.odb: $(TOP)/11_eco.odb $(TOP)/reports/11_eco.spef $(TOP_ECO)
 	$(call run_stage,drm_top,flow/eco_incremental.tcl,12_eco_timing,ECO_FROM=11_eco ECO_TO=12_eco_timing)
 
+# A third round buffers the weak drivers of long nets that the second round's repair could only resize
+# (run 14).
+$(TOP)/13_eco_nets.odb: $(TOP)/12_eco_timing.odb $(TOP)/reports/12_eco_timing.spef $(TOP_ECO)
+	$(call run_stage,drm_top,flow/eco_incremental.tcl,13_eco_nets,ECO_FROM=12_eco_timing ECO_TO=13_eco_nets)
+
 LANE_FINAL_STAGE ?= 11_eco
 TOP_FINAL_STAGE ?= 12_eco_timing
 $(LANE)/final.def: $(LANE)/$(LANE_FINAL_STAGE).odb flow/write_def.tcl

@@ -44,7 +44,7 @@ set before [placement_signature]
 
 # CLOCK AND PIN BUFFERS
 # Each round names its new cells apart.
-set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing} $to]
+set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing 13_eco_nets eco_nets} $to]
 if {[file exists flow/$level/clock_trim.tcl]} {
     source flow/$level/clock_trim.tcl
 }
@@ -54,6 +54,7 @@ limit_clock_fanout $name_prefix $clock_fanout_limit
 buffer_sram_inputs $name_prefix $eco_sram_buffer
 buffer_sram_outputs $name_prefix $eco_sram_buffer $eco_sram_output_reach
 buffer_bare_inputs $name_prefix $eco_port_buffer
+buffer_weak_drivers $name_prefix $eco_weak_buffer $eco_weak_slew $eco_weak_slack
 global_connect
 
 # REPAIR
@@ -102,7 +103,7 @@ foreach inst $changed {
 
 # The route before this one stopped with violations that its last passes did not move (38 on 21 nets
 # after run 11's ECO), so the nets that they name are routed again too.
-set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt} $from]
+set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt 12_eco_timing 12_eco_timing_drc.rpt} $from]
 set report [open $build/reports/$previous_drc]
 foreach line [split [read $report] "\n"] {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue

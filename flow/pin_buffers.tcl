@@ -335,3 +335,49 @@ proc limit_clock_fanout {prefix limit} {
     }
     puts "$prefix: $merged far clock buffers merged, $moved handed to a leaf buffer"
 }
+
+# WEAK DRIVERS ON LONG NETS
+# With extracted wires the repair cannot rebuffer a net (RSZ-0075), and a cell with no larger size, such
+# as sg13g2_nand3_1, stays on its wire. Run 14's second ECO round ended at -0.150 ns behind three such
+# nets in the symbol input's credit path, one of 91 fF with 1.27 ns of slew. A net whose driver's slew and
+# setup slack are both past their limits gets a strong buffer beside its driver, which then drives only
+# that buffer's input.
+proc buffer_weak_drivers {prefix master slew_limit slack_limit} {
+    set block [ord::get_db_block]
+    set weak {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        set pin [get_pins [$driver getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_limit} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= $slack_limit} continue
+        lappend weak [list $net $driver $slew $slack]
+    }
+
+    set count 0
+    foreach entry $weak {
+        lassign $entry net driver slew slack
+        set name "${prefix}_weak_driver_buffer_$count"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set local [odb::dbNet_create $block ${name}_net]
+        $driver disconnect
+        $driver connect $local
+        [$buffer findITerm A] connect $local
+        [$buffer findITerm X] connect $net
+        puts [format "%s: %s drives %s (slew %.3f ns, slack %.3f ns)" $prefix [$driver getName] $name $slew $slack]
+        incr count
+    }
+    puts "$prefix: $count weak drivers buffered"
+    return $count
+}

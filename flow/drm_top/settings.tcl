@@ -110,3 +110,6 @@ set eco_clock_buffer sg13g2_buf_8
 set eco_sram_buffer sg13g2_buf_4
 set eco_sram_output_reach 150.0
 set eco_port_buffer sg13g2_buf_16
+set eco_weak_buffer sg13g2_buf_8
+set eco_weak_slew 0.4
+set eco_weak_slack 0.3
