@@ -289,7 +289,7 @@ open items.
        shut for 305 of the frame's 956 cycles, the deinterleaver stalls
        behind it and ``sym_ready`` falls.
      - high
-     - None yet. Probes on a copy of the RTL (not committed) gave 917
+     - Prepared, not applied. Probes on a copy of the RTL gave 917
        cycles with eight entries and 743 with sixteen, so the queue is not
        the only limiter. A second trace with sixteen entries shows the
        other one in the top's frame scheduler, not in the descriptor
@@ -304,6 +304,16 @@ open items.
        bench runs. Passing every split needs an engine that overlaps table
        reads, calculation and sending. Sixteen queue entries cost about
        490 flops a lane. The RTL is frozen, and a fix changes the lane, so
-       it needs a new physical pass of both levels.
+       it needs a new physical pass of both levels. A third probe overlaps
+       the engine's work: it reads the next segment of the same lane while
+       the current one is sent, asks for the TFCS row in the cycle that the
+       channel word is granted, and starts the calculation from the row
+       word, so a segment costs 6 cycles (8 when it waits for credits).
+       With the reader's queue at ten entries (1 + 7 + 1 for seven short
+       jobs behind a draining long block) the five splits take 673, 658,
+       641, 648 and 656 cycles, and every bench run passes. That change
+       adds about 250 flops a lane (RTL count), which leaves the top's
+       chains 7.1% shorter than a lane's, within the 10%. It stands on the
+       branch ``uneven-segments-fix`` and is not on the frozen RTL.
      - bench case ``uneven_segments`` (``make known-misses``), which fails
        and stands in the pending list

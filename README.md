@@ -127,11 +127,14 @@ the outline.
   with seven segments of 1 and one of 2,393, and 907 to 952 for the others.
   Two limiters were traced (review row R28). The rate dematcher waits for
   an entry of the TTI reader's four-entry job queue for 305 of 956 cycles,
-  and the top's frame scheduler spends 17 cycles on each segment. Probes on
-  a copy of the RTL with sixteen queue entries and a 12-cycle scheduler
-  gave 700, 671, 669, 650 and 671 cycles, so passing every split needs a
-  scheduler that overlaps its table reads, calculation and sending. The
-  RTL is frozen, so the case stays out of the sign-off bench and runs in
+  and the top's frame scheduler spends 17 cycles on each segment. A fix was
+  worked out on a copy of the RTL: the scheduler reads a lane's next
+  segment while it sends the current one (6 cycles a segment), and the
+  queue has ten entries. It gives 673, 658, 641, 648 and 656 cycles, every
+  bench run passes, and it adds about 250 flops a lane, which keeps the
+  chains within 10%. It is on the branch `uneven-segments-fix`, not on
+  main, because the RTL is frozen and the fix needs a new physical pass of
+  both levels. The case stays out of the sign-off bench and runs in
   `make known-misses`.
 * `make signoff` from an empty build folder has not been completed in one
   session. Run 10 took the lane to SIGNOFF PASS in under two and a half
