@@ -124,6 +124,11 @@ $(TOP)/12_eco_timing.odb: $(TOP)/11_eco.odb $(TOP)/reports/11_eco.spef $(TOP_ECO
 $(TOP)/13_eco_nets.odb: $(TOP)/12_eco_timing.odb $(TOP)/reports/12_eco_timing.spef $(TOP_ECO)
 	$(call run_stage,drm_top,flow/eco_incremental.tcl,13_eco_nets,ECO_FROM=12_eco_timing ECO_TO=13_eco_nets)
 
+# A fourth round carries the repair of the test controls' nets and of clock fanout, which run 14's
+# sign-off found after the third.
+$(TOP)/14_eco_electrical.odb: $(TOP)/13_eco_nets.odb $(TOP)/reports/13_eco_nets.spef $(TOP_ECO)
+	$(call run_stage,drm_top,flow/eco_incremental.tcl,14_eco_electrical,ECO_FROM=13_eco_nets ECO_TO=14_eco_electrical)
+
 LANE_FINAL_STAGE ?= 11_eco
 TOP_FINAL_STAGE ?= 12_eco_timing
 $(LANE)/final.def: $(LANE)/$(LANE_FINAL_STAGE).odb flow/write_def.tcl

@@ -44,7 +44,7 @@ set before [placement_signature]
 
 # CLOCK AND PIN BUFFERS
 # Each round names its new cells apart.
-set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing 13_eco_nets eco_nets} $to]
+set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing 13_eco_nets eco_nets 14_eco_electrical eco_electrical} $to]
 if {[file exists flow/$level/clock_trim.tcl]} {
     source flow/$level/clock_trim.tcl
 }
@@ -65,7 +65,13 @@ global_connect
 # as the smallest buffer, and one on a 235 fF fanout net set run 12's worst path (1.74 ns), so delay
 # cells are left out too until the hold repair.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+# The test controls are constant in every mode, so the repair skips their nets, but sign-off still
+# reads their slew: run 14's scan_mode net ran from its port buffer to all four lanes with 3.01 ns at
+# the far lane pins (2.51 allowed). They are left free for this repair alone.
+set test_controls [get_ports {scan_mode scan_en}]
+unset_case_analysis $test_controls
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -103,7 +109,7 @@ foreach inst $changed {
 
 # The route before this one stopped with violations that its last passes did not move (38 on 21 nets
 # after run 11's ECO), so the nets that they name are routed again too.
-set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt 12_eco_timing 12_eco_timing_drc.rpt} $from]
+set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt 12_eco_timing 12_eco_timing_drc.rpt 13_eco_nets 13_eco_nets_drc.rpt} $from]
 set report [open $build/reports/$previous_drc]
 foreach line [split [read $report] "\n"] {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue

@@ -309,6 +309,34 @@ proc limit_clock_fanout {prefix limit} {
             incr merged
         }
 
+        # Buffers on the same parent net, and the leaf buffers that they drive
+        # Run 14's tree left a far buffer on a net of nine, with no second far buffer to merge with and
+        # every leaf of the net full. The leaves of the neighbouring branches, at the same depth, take
+        # its sinks too.
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set siblings {}
+        if {$driver ne "" && [$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+            foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+                set sibling [$iterm getInst]
+                if {$sibling eq $driver || [$iterm isOutputSignal]} continue
+                if {![regexp {^sg13g2_buf_} [[$sibling getMaster] getName]]} continue
+                lappend siblings $sibling
+            }
+        }
+        foreach sibling $siblings {
+            foreach iterm [far_buffer_sinks $sibling] {
+                set cousin [$iterm getInst]
+                if {[regexp {^sg13g2_buf_} [[$cousin getMaster] getName]] && ![regexp {_clock_buffer_\d+$} [$cousin getName]]} {
+                    lappend leaves $cousin
+                }
+            }
+        }
+
         # Hand over to a leaf
         while {$fanout > $limit && [llength $far] > 0} {
             set buffer [lindex $far 0]
@@ -329,11 +357,32 @@ proc limit_clock_fanout {prefix limit} {
             incr fanout -1
             incr moved
         }
+        # Hand over to a sibling
+        # A load moves to the nearest buffer with room on the same parent net, at the same depth.
+        while {$fanout > $limit} {
+            set best ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                foreach sibling $siblings {
+                    if {[llength [far_buffer_sinks $sibling]] >= $limit} continue
+                    set gap [distance [$iterm getInst] $sibling]
+                    if {$best eq "" || $gap < [lindex $best 2]} {
+                        set best [list $iterm $sibling $gap]
+                    }
+                }
+            }
+            if {$best eq ""} break
+            lassign $best iterm sibling
+            move_sinks [list $iterm] [[$sibling findITerm X] getNet]
+            puts "$prefix: [[$iterm getInst] getName] moved from [$net getName] to [[[$sibling findITerm X] getNet] getName]"
+            incr fanout -1
+            incr moved
+        }
         if {$fanout > $limit} {
             puts "$prefix: [$net getName] keeps a fanout of $fanout"
         }
     }
-    puts "$prefix: $merged far clock buffers merged, $moved handed to a leaf buffer"
+    puts "$prefix: $merged far clock buffers merged, $moved handed to a leaf or sibling buffer"
 }
 
 # WEAK DRIVERS ON LONG NETS
