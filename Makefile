@@ -105,8 +105,8 @@ $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb flow/eco.tcl $(COMMON)
 
 # At the top the ECO repairs on the routed wires as extracted and routes again only the nets that it
 # changes, around the kept wires, so the extraction runs in a session of its own. The repair cannot see
-# the wires of the nets that it creates, so a second round reads the first round's wires. The second
-# round is the top's final stage (run 13).
+# the wires of the nets that it creates, so each later round reads the wires of the round before it.
+# The fourth round is the top's final stage.
 $(TOP)/reports/%.spef: $(TOP)/%.odb flow/extract.tcl
 	$(call run_stage,drm_top,flow/extract.tcl,$*_extract,EXTRACT_STAGE=$*)
 
@@ -130,7 +130,7 @@ $(TOP)/14_eco_electrical.odb: $(TOP)/13_eco_nets.odb $(TOP)/reports/13_eco_nets.
 	$(call run_stage,drm_top,flow/eco_incremental.tcl,14_eco_electrical,ECO_FROM=13_eco_nets ECO_TO=14_eco_electrical)
 
 LANE_FINAL_STAGE ?= 11_eco
-TOP_FINAL_STAGE ?= 12_eco_timing
+TOP_FINAL_STAGE ?= 14_eco_electrical
 $(LANE)/final.def: $(LANE)/$(LANE_FINAL_STAGE).odb flow/write_def.tcl
 	$(call run_stage,drm_lane,flow/write_def.tcl,write_def,FINAL_STAGE=$(LANE_FINAL_STAGE))
 

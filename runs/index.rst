@@ -222,10 +222,10 @@ built. Area is the standard-cell area of the scanned netlist.
    * - `run 14 <run14_top_from_power.rst>`_
      - drm_top
      - 54de168
-     - new top from its power stage with the strap fix; first route stopped in an antenna round, second routed to 0 violations, ECO first round still running when recorded
-     - +0.40 (global route)
+     - new top from its power stage with the strap fix, routed, three incremental ECO rounds, GDS, full sign-off (FAIL on electrical: scan_mode slew and one clock fanout; the DRC result was lost with the machine)
+     - +0.298
      - 0.00
-     - +0.05 (global route)
+     - +0.012 (fast)
      - 0
-     - 0 after the route; sign-off not run
+     - 0 after each ECO route; sign-off DRC not read
      - 668,038

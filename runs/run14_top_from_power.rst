@@ -72,13 +72,88 @@ arrivals at the slow corner):
    clock_trim: clock_lane_driver 4.198 to 4.617 ns
    clock_trim: 5 delay buffers, top registers up to 4.684 ns
 
-Its incremental route ran 1,230, 22, 2, 2 and 0 violations. The first
-antenna round found 33 nets and added 47 diodes, and its route ran 2,183
-to 0 violations; the second found 3 nets and added 11 diodes. The round
-had not ended when this record was written, after an hour on eight
-threads.
+Its incremental route ran 1,230, 22, 2, 2 and 0 violations, and its
+antenna rounds added 47 and then 11 diodes, leaving no antenna violation,
+in 72 minutes on eight threads.
 
-Not run on this top: its second ECO round, the stream, sign-off (so the
-TopMetal1 fix has not been read by sign-off's DRC on a routed top), the
-gate-level runs and the project's physical checks, and the strict antenna
-deck.
+ECO rounds two and three
+------------------------
+
+The second round (``12_eco_timing``, eight threads, 74 minutes) started at
+-0.38 ns of setup on the extracted wires. Its repair ended at -0.150 ns on
+``u_symbol_input.credit[2]``, because the drivers of the worst nets were
+small NAND3 and O21AI cells on 53 to 91 fF, which it could only resize
+(RSZ-0075, the buffered net could not be built). It added 27 hold buffers,
+and after its route the extracted WNS was -0.23 ns.
+
+The third round (``13_eco_nets``, commit f1fdfb1, twelve threads,
+39 minutes) places an ``sg13g2_buf_8`` beside every driver whose slew is
+over 0.4 ns on a path with less than 0.3 ns of setup slack. It buffered 31
+such drivers and the ``ring_in_first`` port, and repair then found no setup
+violation. It changed 74 cells, routed 766 nets again and added 4 antenna
+diodes, with no antenna violation left. The stream of the round gave the
+layout below.
+
+.. image:: images/run14_drm_top.png
+   :alt: drm_top after the third ECO round of run 14
+
+Sign-off of the third round
+---------------------------
+
+The full sign-off of ``13_eco_nets`` ran with ``--record`` on eight cores.
+Equivalence, bench, crossings, parasitics, corners, slack (78 of 78),
+macros, coverage, clocks, constrained, sdc, exceptions, gatesim, power,
+routing, IR drop, rtl, LVS and mutants passed. Electrical failed:
+
+.. code-block:: text
+
+   slew: 3 pins on the scan_mode net, 3.01 ns at route_lane_diode_476 and _956,
+         2.516 ns at route_lane_diode_713 (at most 2.507 ns)
+   fanout: clkbuf_2_3_0_clock_tap_net_0_regs drives 9 (at most 8)
+
+The recorded figures, against run 13's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 14, third round
+   * - setup / hold
+     - +0.218 / +0.050 ns
+     - +0.298 / +0.012 ns
+   * - cell area
+     - 668,942 um2
+     - 677,243 um2
+   * - wire length
+     - 3.500 m
+     - 3.632 m
+   * - power, MBIST load
+     - 242.3 mW
+     - 242.1 mW
+
+The machine was replaced before the report was read in full, and every
+database and report of the run went with it. What is known is in the lines
+above, which were read while the run went on, and in the recorded figures.
+The DRC result, which was to show whether the TopMetal1 fix of the power
+stage clears the 690 TM1.b spaces of run 13, was not read. The gate-level
+runs of ``make gatesim`` passed on the round's netlist. The kit's antenna
+deck, read strictly, ran to its end on the round's GDS, and its report was
+lost before it was read. The project's physical checks did not run.
+
+Fourth round
+------------
+
+The electrical failures come from two gaps in the ECO. ``repair_design``
+leaves alone the nets that case analysis holds at a constant, so in every
+mode it skipped the ``scan_mode`` net, whose far end runs past the lane-edge
+diodes. The fanout repair moved sinks only between the leaves of one branch.
+Commit 27af2f3 runs the design repair with ``scan_mode`` and ``scan_en``
+free of case analysis, and lets the fanout repair hand sinks to the leaf
+buffers of sibling branches. Both run in a fourth round,
+``14_eco_electrical``. On a copy of the third round's database with its
+sign-off parasitics, in a session apart from the flow, it added 4 buffers,
+brought the far slew of the net to 0.08 ns (the new wires unextracted) and
+the fanout to 8, and estimated setup at +0.30 ns and hold at +0.04 ns. The
+round has not run on a routed database, and no routed top with it has been
+signed off.

@@ -24,15 +24,16 @@ drm_top,bench_full_load_start_ns,113778
 drm_top,bench_mbist_cycles,5131
 drm_top,bench_mbist_end_ns,61521
 drm_top,bench_mbist_start_ns,13752
-drm_top,cell_area_um2,668942
+drm_top,cell_area_um2,677243
 drm_top,core_area_um2,9.07507e+06
 drm_top,die_area_um2,9.07507e+06
-drm_top,excepted_endpoints,23204
+drm_top,excepted_endpoints,23244
 drm_top,exceptions,61
-drm_top,hold_slack_ns,0.0495
+drm_top,hold_slack_ns,0.011965
 drm_top,max_delays_ns,98.51
 drm_top,period_ns,8.51
-drm_top,power_mw,242.349
-drm_top,setup_slack_ns,0.2184
-drm_top,timed_endpoints,70032
-drm_top,wire_length_um,3.49954e+06
+drm_top,power_mw,242.108
+drm_top,setup_slack_ns,0.297673
+drm_top,synth_cells,28259
+drm_top,timed_endpoints,70052
+drm_top,wire_length_um,3.63222e+06

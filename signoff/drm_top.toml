@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 build = "build"
-stage = "12_eco_timing"
+stage = "14_eco_electrical"
 power_run = "test=mbist"
 power_from = "mbist_start_ns"
 power_to = "mbist_end_ns"

@@ -10,7 +10,7 @@ row by row to the channel decoders. Four identical hardened lanes
 (`drm_lane`) sit under the top (`drm_top`), with 18 SRAMs, full scan,
 launch-on-capture test clocking and MBIST through an IEEE 1149.1 TAP.
 
-![drm_top after its ECO (run 13): four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run13_drm_top_eco.png)
+![drm_top after the third ECO round of run 14: four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run14_drm_top.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -20,22 +20,26 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 The lane is signed off: its run 10 sign-off gives SIGNOFF PASS in all four
 modes at both corners. The top is not. Run 13 took run 10's routed top
-through the top's new ECO, which repairs on the extracted wires and routes
-only what it changes, in two rounds (flow at commit ae2732c, RTL 54de168),
-and signed it off in full. Setup (+0.218 ns), hold (+0.050 ns), slew,
-capacitance and fanout, clocks, routing, antennas, IR drop, power, LVS,
-mutants and coverage pass. DRC fails only on the 690 TopMetal1 spaces of
-1.62 um (1.64 required) that run 10's power grid carries between the top's
-straps over the lanes and the lanes' own. The power script has carried the
-fix since run 11, and a new top from its power stage on (run 14) was routed
-but still in its ECO when these figures were taken, so the fix has not yet
-been signed off on a routed top. Scan shift through all 20 chains, MBIST
-from the TAP and the four-state run pass on run 13's netlists. Flat timing
-of the whole hierarchy passes, and the clock skew across it is 0.585 ns.
-RTL freeze is declared at commit 54de168 (below).
+through the top's incremental ECO in two rounds (flow at commit ae2732c,
+RTL 54de168) and signed it off in full. Setup (+0.218 ns), hold
+(+0.050 ns), slew, capacitance and fanout, clocks, routing, antennas, IR
+drop, power, LVS, mutants and coverage pass. DRC fails only on the 690
+TopMetal1 spaces of 1.62 um (1.64 required) that run 10's power grid
+carries between the top's straps over the lanes and the lanes' own. Run 14
+built the top again from its power stage with the fixed strap offsets,
+routed it, took it through three ECO rounds and signed it off in full at
+commit f1fdfb1. Setup (+0.298 ns) and hold (+0.012 ns) pass, and
+electrical fails on the `scan_mode` net's slew at three lane-edge diodes and
+on one clock buffer's fanout. A fourth ECO round for both is committed but
+has not run on a routed top. The machine was then replaced, and run 14's
+databases and reports went with it before its DRC result was read, so the
+strap fix is still not shown on a routed top. Scan shift through all 20
+chains, MBIST from the TAP and the four-state run pass on run 13's
+netlists. Flat timing of the whole hierarchy passes, and the clock skew
+across it is 0.585 ns. RTL freeze is declared at commit 54de168 (below).
 
 Figures are from run 13 for the top and run 10 for the lane unless the row
-names another run.
+names another run. The figures of run 14 are in its run record.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -55,6 +59,7 @@ names another run.
 | lane utilization | 52% within 2 points | 52.5% | `check_floorplan.py --final`, run 10 |
 | lane hold buffers | under 10% of cell area | 1.33% (543 cells) | `scripts/hold_buffers.py`, run 10 |
 | top sign-off, four modes, both corners | SIGNOFF PASS | FAIL on DRC alone (690 TM1.b); size, equivalence and the gate-level runs, which stopped on a missing netlist in the full run, pass in runs of their own | top sign-off, run 13 |
+| top sign-off after the third ECO round of run 14 | SIGNOFF PASS | FAIL on electrical (`scan_mode` slew 3.01 ns against 2.507 ns, one clock fanout of 9 against 8); setup +0.298 ns, hold +0.012 ns; DRC not read (lost with the machine) | top sign-off, run 14 |
 | top setup / hold | 0 / 0 | +0.218 / +0.050 ns | top sign-off, run 13 |
 | top clocks (slew, port skew), lane abstract | clean | pass | same |
 | top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same |
@@ -78,7 +83,7 @@ names another run.
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
 both levels in `runs/signoff.csv`: the lane's from its run 10 sign-off, the
-top's from its run 13 sign-off.
+top's from run 14's sign-off of its third ECO round.
 
 ## RTL freeze
 
@@ -95,12 +100,16 @@ the outline.
   at the lane strap columns, from run 10's power grid: the top's TopMetal1
   pairs over the lanes were placed from the wrong edge of the lanes'
   straps. `flow/drm_top/power.tcl` centres them in the free half of the
-  pitch (6.12 um each side). Run 14 builds the top again from its power
-  stage with that fix and with the lane-edge diodes below. Its first
-  detailed route was stopped after an antenna round ran on one thread for
-  over an hour. Its second routed to 0 violations in 74 minutes, and its
-  ECO was still running when this was written, so no routed top with the
-  fix has been signed off.
+  pitch (6.12 um each side). Run 14 was built with that fix and signed off
+  in full, but its DRC report was lost with the machine before it was read.
+* Run 14's sign-off failed electrical after the third ECO round: the
+  `scan_mode` net reaches 3.01 ns of slew at its far lane-edge diodes
+  (2.507 ns allowed), because `repair_design` skips a net that case
+  analysis holds constant, and one clock buffer drives 9 loads (8
+  allowed). The fourth round, `14_eco_electrical`, repairs the net with
+  the case analysis lifted and hands clock loads to sibling branches. It
+  was tried only on a copy of the third round's database, and is now the
+  top's final stage in make.
 * The kit's antenna deck, read strictly as the platform notes advise (a
   driver that only a higher metal joins does not protect a gate), flags 576
   gates in run 11's GDS, every one within 50 um of the spine's edges, where
@@ -109,8 +118,8 @@ the outline.
   carries no antenna areas, so neither check_antennas nor sign-off's
   antenna check sees them. The top's global route stage now puts a diode
   beside every lane input and beside every top gate that a lane output
-  drives (961 on run 14's tree). No GDS built that way has been checked
-  with the strict deck yet.
+  drives (961 on run 14's tree). The strict deck ran to its end on run 14's
+  GDS, and its report was lost with the machine before it was read.
 * Flat timing of run 13 passes setup by only 2 ps at the slow corner, where
   the top's own sign-off reads +0.218 ns against the lane's timing view.
   The worst flat path is the `dec_ready` input into the merger's `filled`
@@ -130,19 +139,24 @@ the outline.
   and the top's frame scheduler spends 17 cycles on each segment. A fix was
   worked out on a copy of the RTL: the scheduler reads a lane's next
   segment while it sends the current one (6 cycles a segment), and the
-  queue has ten entries. It gives 673, 658, 641, 648 and 656 cycles, every
-  bench run passes, and it adds about 250 flops a lane, which keeps the
-  chains within 10%. It is on the branch `uneven-segments-fix`, not on
-  main, because the RTL is frozen and the fix needs a new physical pass of
-  both levels. The case stays out of the sign-off bench and runs in
-  `make known-misses`.
+  queue is deeper. With ten entries it gives 673, 658, 641, 648 and 656
+  cycles and every bench run passes. Nine entries give 673, 654, 643, 648
+  and 664, and eight already give 915. The ten-entry lane synthesizes to
+  580,137 um2 scanned against 555,373 um2, which projects 54.3% on the
+  frozen lane outline, past the 52% within 2 points that the floorplan
+  allows. The fix therefore needs a larger lane and die, or narrower queue
+  entries, as well as a new physical pass of both levels. It is on the
+  branch `uneven-segments-fix`, not on main. The case stays out of the
+  sign-off bench and runs in `make known-misses`.
 * `make signoff` from an empty build folder has not been completed in one
   session. Run 10 took the lane to SIGNOFF PASS in under two and a half
-  hours. The top's route is the longest step: run 14's first try needed
-  96 minutes for its main passes on eleven threads. The top's ECO now
-  routes only what it changes (97 minutes on four threads for run 13's
-  first round, 53 on eight for its second), and the top's sign-off takes
-  about 80 minutes more.
+  hours. The top's route is the longest step (74 to 96 minutes on seven to
+  eleven threads), its four ECO rounds take about four hours on eight to
+  twelve threads (run 14's first three took 72, 74 and 39 minutes), and
+  its sign-off about 80 minutes more. When the machine was replaced after
+  run 14, a new `make -k -j3 THREADS=8 signoff` from an empty build folder
+  was started at commit 27af2f3. It had reached the lane's detailed route
+  when this was written.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
   takes a lane's power only from a lane run that says PASS, and the lane's
   workload figure comes from a run of power and IR alone. A full sign-off
@@ -210,7 +224,7 @@ netlist.
 | `make -k -j3 THREADS=8 signoff` | both levels to GDS, `signoff run` on each (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), and the project's own checks; the lane's sign-off runs beside the top's flow |
 | `make power-workload-lane power-workload-top` | sign-off's power and IR checks at the other load, over the workload's full-load window |
 | `make TOP_FINAL_STAGE=10_route build/drm_top/final.gds` | a stream of the routed top ahead of its ECO, for `signoff run -D stage=10_route` |
-| `make TOP_FINAL_STAGE=11_eco signoff-top` | the top after the first of its two ECO rounds |
+| `make TOP_FINAL_STAGE=13_eco_nets signoff-top` | the top after the third of its four ECO rounds |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC by mode, and the scan hand-off, in `build/handoff` |
 | `make gatesim gatesim-bad-inputs` | scan shift, MBIST from the TAP and four-state runs on the final netlists, and their planted faults |
 | `make phys-checks phys-bad-inputs` | flat timing, clock across the hierarchy, hold buffers, outline, chains, scan hand-off, and their planted faults |
