@@ -144,7 +144,8 @@ the outline.
   and 664, and eight already give 915. The ten-entry lane synthesizes to
   580,137 um2 scanned against 555,373 um2, which projects 54.3% on the
   frozen lane outline, past the 52% within 2 points that the floorplan
-  allows. The fix therefore needs a larger lane and die, or narrower queue
+  allows. Nine entries give 575,127 um2 and project 53.8%, but run 10's
+  final lane measured 0.5 points above its projection. The fix therefore needs a larger lane and die, or narrower queue
   entries, as well as a new physical pass of both levels. It is on the
   branch `uneven-segments-fix`, not on main. The case stays out of the
   sign-off bench and runs in `make known-misses`.
