@@ -156,8 +156,10 @@ the outline.
   twelve threads (run 14's first three took 72, 74 and 39 minutes), and
   its sign-off about 80 minutes more. When the machine was replaced after
   run 14, a new `make -k -j3 THREADS=8 signoff` from an empty build folder
-  was started at commit 27af2f3. It had reached the lane's detailed route
-  when this was written.
+  was started at commit 27af2f3. It took the lane from synthesis to its
+  ECO, views and GDS in 1 h 40 min (route 43 minutes, ECO 44), and the
+  lane's sign-off and the top's first stages were running when this was
+  written.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
   takes a lane's power only from a lane run that says PASS, and the lane's
   workload figure comes from a run of power and IR alone. A full sign-off
