@@ -57,130 +57,155 @@ buffer_bare_inputs $name_prefix $eco_port_buffer
 buffer_weak_drivers $name_prefix $eco_weak_buffer $eco_weak_slew $eco_weak_slack
 global_connect
 
-# REPAIR
-# The nets that a repair creates have no parasitics in this session, so the repair cannot see their
-# wires. In run 11's ECO, repair_design put a sg13g2_buf_1 on the lane input bus, whose net runs to all
-# four lanes' pin fields, and sign-off read 677 fF on it (300 allowed) and 4.26 ns of slew. The weakest
-# buffers are therefore left out of this repair. With only those left out, the repair took a delay cell
-# as the smallest buffer, and one on a 235 fF fanout net set run 12's worst path (1.74 ns), so delay
-# cells are left out too until the hold repair.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
-# The test controls are constant in every mode, so the repair skips their nets, but sign-off still
-# reads their slew: run 14's scan_mode net ran from its port buffer to all four lanes with 3.01 ns at
-# the far lane pins (2.51 allowed). They are left free for this repair alone.
+# CONVERGED ROUNDS
+# A round that finds timing met with margin and no slew, capacitance or fanout over its limit, with the
+# test controls free, and that added no clock or pin buffer, keeps the database as it is. A later round
+# then costs only its extraction and this session; run 14's third round changed 74 cells and took 39
+# minutes, most of it routing. Sign-off has read slack some tens of ps below the flow's, hence the margins.
+set converged_setup 0.05
+set converged_hold 0.03
 set test_controls [get_ports {scan_mode scan_en}]
 unset_case_analysis $test_controls
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 set_case_analysis 0 $test_controls
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_dont_use {sg13g2_dlygate*}
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
-# LEGALIZATION
-# Cells that the ECO left alone are locked, so that only new and resized cells move.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement -max_displacement {200 100}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# NETS TO ROUTE AGAIN
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-
-# The route before this one stopped with violations that its last passes did not move (38 on 21 nets
-# after run 11's ECO), so the nets that they name are routed again too.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set buffered [expr {[placement_signature] ne $before}]
 set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt 12_eco_timing 12_eco_timing_drc.rpt 13_eco_nets 13_eco_nets_drc.rpt} $from]
 set report [open $build/reports/$previous_drc]
-foreach line [split [read $report] "\n"] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source [regexp -all -inline {\S+} $sources] {
-        if {![regexp {^net:(.+)$} $source -> name]} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "$to: no net $name in the database"
-        }
-        if {[$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
+set previous_violations [regexp -all -line {^\s*srcs:} [read $report]]
 close $report
+set converged [expr {!$buffered && $previous_violations == 0 && $electrical == 0 && $setup_slack >= $converged_setup && $hold_slack >= $converged_hold}]
+puts [format "%s: setup %.3f ns, hold %.3f ns, %d electrical and %d routing violations, %s" $to $setup_slack $hold_slack \
+    $electrical $previous_violations \
+    [expr {$converged ? "converged, database kept" : "repaired"}]]
 
-set cleared 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+if {!$converged} {
+    # REPAIR
+    # The nets that a repair creates have no parasitics in this session, so the repair cannot see their
+    # wires. In run 11's ECO, repair_design put a sg13g2_buf_1 on the lane input bus, whose net runs to all
+    # four lanes' pin fields, and sign-off read 677 fF on it (300 allowed) and 4.26 ns of slew. The weakest
+    # buffers are therefore left out of this repair. With only those left out, the repair took a delay cell
+    # as the smallest buffer, and one on a 235 fF fanout net set run 12's worst path (1.74 ns), so delay
+    # cells are left out too until the hold repair.
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+    # The test controls are constant in every mode, so the repair skips their nets, but sign-off still
+    # reads their slew: run 14's scan_mode net ran from its port buffer to all four lanes with 3.01 ns at
+    # the far lane pins (2.51 allowed). They are left free for this repair alone.
+    unset_case_analysis $test_controls
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    set_case_analysis 0 $test_controls
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_dont_use {sg13g2_dlygate*}
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+    # LEGALIZATION
+    # Cells that the ECO left alone are locked, so that only new and resized cells move.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
     }
-}
-puts "$to: [llength $changed] cells new, resized or moved, $cleared nets routed again"
-
-# GUIDES
-# The new global route serves the cleared nets alone. Every kept net gets back the guides that its
-# wires were routed on.
-set kept_guides [dict create]
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-            [$guide isConnectedToTerm] [$guide isJumper]]
+    detailed_placement -max_displacement {200 100}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
-    dict set kept_guides [$net getName] $guides
-}
 
-if {[file exists flow/$level/lane_obstructions.tcl]} {
-    source flow/$level/lane_obstructions.tcl
-}
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/${to}_congestion.rpt
-
-dict for {name guides} $kept_guides {
-    set net [$block findNet $name]
-    $net clearGuides
-    foreach entry $guides {
-        lassign $entry layer via_layer box congested to_term jumper
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $guide setIsConnectedToTerm $to_term
-        $guide setIsJumper $jumper
+    # NETS TO ROUTE AGAIN
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
-}
-puts "$to: guides of [dict size $kept_guides] kept nets restored"
 
-# DETAILED ROUTE
-set route_args [list -output_drc $build/reports/${to}_drc.rpt -or_seed 42 -verbose 1 -droute_end_iter $route_end_iteration]
-detailed_route {*}$route_args
+    # The route before this one stopped with violations that its last passes did not move (38 on 21 nets
+    # after run 11's ECO), so the nets that they name are routed again too.
+    set report [open $build/reports/$previous_drc]
+    foreach line [split [read $report] "\n"] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "$to: no net $name in the database"
+            }
+            if {[$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    close $report
 
-# ANTENNAS
-# Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so repair rounds follow.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 10
+    set cleared 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "$to: [llength $changed] cells new, resized or moved, $cleared nets routed again"
+
+    # GUIDES
+    # The new global route serves the cleared nets alone. Every kept net gets back the guides that its
+    # wires were routed on.
+    set kept_guides [dict create]
+    foreach net [$block getNets] {
+        if {[dict exists $touched [$net getName]]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        dict set kept_guides [$net getName] $guides
+    }
+
+    if {[file exists flow/$level/lane_obstructions.tcl]} {
+        source flow/$level/lane_obstructions.tcl
+    }
+    foreach {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $build/reports/${to}_congestion.rpt
+
+    dict for {name guides} $kept_guides {
+        set net [$block findNet $name]
+        $net clearGuides
+        foreach entry $guides {
+            lassign $entry layer via_layer box congested to_term jumper
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $guide setIsConnectedToTerm $to_term
+            $guide setIsJumper $jumper
+        }
+    }
+    puts "$to: guides of [dict size $kept_guides] kept nets restored"
+
+    # DETAILED ROUTE
+    set route_args [list -output_drc $build/reports/${to}_drc.rpt -or_seed 42 -verbose 1 -droute_end_iter $route_end_iteration]
     detailed_route {*}$route_args
+
+    # ANTENNAS
+    # Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so repair rounds follow.
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas -ratio_margin 10
+        detailed_route {*}$route_args
+    }
+} else {
+    close [open $build/reports/${to}_drc.rpt w]
 }
 check_antennas -report_file $build/reports/${to}_antennas.rpt
 
