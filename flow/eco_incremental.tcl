@@ -65,8 +65,11 @@ global_connect
 set converged_setup 0.05
 set converged_hold 0.03
 set test_controls [get_ports {scan_mode scan_en}]
+# The timer's own violation counts crash on fanout once case analysis has changed, so the report is counted.
 unset_case_analysis $test_controls
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 set_case_analysis 0 $test_controls
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
