@@ -49,7 +49,11 @@ if {[file exists flow/$level/clock_trim.tcl]} {
     source flow/$level/clock_trim.tcl
 }
 source flow/pin_buffers.tcl
-buffer_far_clock_pins $name_prefix $eco_clock_buffer $eco_clock_reach
+# Each round of run 15 buffered the same 32 far clock pins, and the fanout limit handed them back to
+# leaf buffers just as far away, so no round could keep its database. On the extracted wires only a pin
+# whose slow-corner slew nears sign-off's 0.15 ns (typical corner) gets a buffer.
+set eco_clock_slew 0.12
+buffer_far_clock_pins $name_prefix $eco_clock_buffer $eco_clock_reach $eco_clock_slew
 limit_clock_fanout $name_prefix $clock_fanout_limit
 buffer_sram_inputs $name_prefix $eco_sram_buffer
 buffer_sram_outputs $name_prefix $eco_sram_buffer $eco_sram_output_reach

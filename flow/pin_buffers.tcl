@@ -3,13 +3,14 @@
 # read 177 ps of slew at their clock pins (150 allowed). Each such pin gets a clock buffer of its own
 # beside it. The buffer hangs on its old driver's input, so the pin keeps its depth in the tree; fed from
 # the driver's output, the 138 pins so treated at run 8's global route came up to 0.3 ns after their
-# neighbours and set the top's skew.
-proc buffer_far_clock_pins {prefix master reach_limit} {
+# neighbours and set the top's skew. On extracted wires a pin must also have more slew than a limit.
+proc buffer_far_clock_pins {prefix master reach_limit {slew_limit 0.0}} {
     set block [ord::get_db_block]
     set count 0
     foreach pin [sta::all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {$slew_limit > 0.0 && [get_property $pin slew_max] <= $slew_limit} continue
         set net [$iterm getNet]
         set driver ""
         foreach other [$net getITerms] {
