@@ -329,7 +329,7 @@ module drm_lane (
     );
 
     // RATE DEMATCHER
-    logic [2:0]  job_free;
+    logic [3:0]  job_free;
     logic        close_done;
     logic [2:0]  pl_count;
     logic [31:0] pl_data;
@@ -412,36 +412,40 @@ module drm_lane (
     logic        job_valid;
     logic [9:0]  job_base;
     logic [1:0]  job_tti;
-    logic [12:0] job_n;
     logic [5:0]  job_user;
     logic [2:0]  job_trch;
-    logic        job_bad;
     logic [4:0]  job_region;
+    logic [4:0]  lookup_region;
+    logic        lookup_ready;
+    logic [12:0] lookup_n;
+    logic        lookup_bad;
 
     drm_region_table u_region_table (
-        .clk        (clk),
-        .rst_n      (lane_rst_n),
-        .scan_en    (scan_en),
-        .pl_start   (pl_start),
-        .pl_end     (pl_end),
-        .pl_n       (pl_n),
-        .pl_close   (pl_close),
-        .pl_tti     (pl_tti),
-        .pl_base    (pl_base),
-        .pl_region  (pl_region),
-        .pl_mark    (pl_mark),
-        .pl_index   (pl_index),
-        .pl_trch    (pl_trch),
-        .pl_user    (pl_user),
-        .job_valid  (job_valid),
-        .job_base   (job_base),
-        .job_tti    (job_tti),
-        .job_n      (job_n),
-        .job_user   (job_user),
-        .job_trch   (job_trch),
-        .job_bad    (job_bad),
-        .job_region (job_region),
-        .close_done (close_done)
+        .clk           (clk),
+        .rst_n         (lane_rst_n),
+        .scan_en       (scan_en),
+        .pl_start      (pl_start),
+        .pl_end        (pl_end),
+        .pl_n          (pl_n),
+        .pl_close      (pl_close),
+        .pl_tti        (pl_tti),
+        .pl_base       (pl_base),
+        .pl_region     (pl_region),
+        .pl_mark       (pl_mark),
+        .pl_index      (pl_index),
+        .pl_trch       (pl_trch),
+        .pl_user       (pl_user),
+        .job_valid     (job_valid),
+        .job_base      (job_base),
+        .job_tti       (job_tti),
+        .job_user      (job_user),
+        .job_trch      (job_trch),
+        .job_region    (job_region),
+        .close_done    (close_done),
+        .lookup_region (lookup_region),
+        .lookup_ready  (lookup_ready),
+        .lookup_n      (lookup_n),
+        .lookup_bad    (lookup_bad)
     );
 
     // TTI BUFFERS
@@ -487,34 +491,37 @@ module drm_lane (
     logic [10:0] lane_out_length;
 
     drm_tti_reader u_tti_reader (
-        .clk         (clk),
-        .rst_n       (lane_rst_n),
-        .job_valid   (job_valid),
-        .job_base    (job_base),
-        .job_tti     (job_tti),
-        .job_n       (job_n),
-        .job_user    (job_user),
-        .job_trch    (job_trch),
-        .job_bad     (job_bad),
-        .job_region  (job_region),
-        .job_free    (job_free),
-        .rd_request  (rd_request),
-        .rd_addr     (rd_addr),
-        .rd_grant    (rd_grant),
-        .rd_valid    (rd_valid),
-        .rd_data     (rd_data),
-        .out_valid   (lane_out_valid),
-        .out_data    (lane_out_data),
-        .out_count   (lane_out_count),
-        .out_first   (lane_out_first),
-        .out_last    (lane_out_last),
-        .out_user    (lane_out_user),
-        .out_trch    (lane_out_trch),
-        .out_bad     (lane_out_bad),
-        .out_region  (lane_out_region),
-        .out_pending (lane_out_pending),
-        .out_length  (lane_out_length),
-        .out_release (pin_out_release)
+        .clk           (clk),
+        .rst_n         (lane_rst_n),
+        .scan_en       (scan_en),
+        .job_valid     (job_valid),
+        .job_base      (job_base),
+        .job_tti       (job_tti),
+        .job_user      (job_user),
+        .job_trch      (job_trch),
+        .job_region    (job_region),
+        .job_free      (job_free),
+        .lookup_region (lookup_region),
+        .lookup_ready  (lookup_ready),
+        .lookup_n      (lookup_n),
+        .lookup_bad    (lookup_bad),
+        .rd_request    (rd_request),
+        .rd_addr       (rd_addr),
+        .rd_grant      (rd_grant),
+        .rd_valid      (rd_valid),
+        .rd_data       (rd_data),
+        .out_valid     (lane_out_valid),
+        .out_data      (lane_out_data),
+        .out_count     (lane_out_count),
+        .out_first     (lane_out_first),
+        .out_last      (lane_out_last),
+        .out_user      (lane_out_user),
+        .out_trch      (lane_out_trch),
+        .out_bad       (lane_out_bad),
+        .out_region    (lane_out_region),
+        .out_pending   (lane_out_pending),
+        .out_length    (lane_out_length),
+        .out_release   (pin_out_release)
     );
 
     // OUTPUT PIN REGISTERS

@@ -27,7 +27,7 @@ module drm_rate_dematcher (
     output logic [2:0]  dm_take,
 
     // READER JOBS
-    input  logic [2:0]  job_free,
+    input  logic [3:0]  job_free,
     input  logic        close_done,
 
     // PLACED POSITIONS
@@ -135,7 +135,7 @@ module drm_rate_dematcher (
     logic [11:0] take_remaining;
     logic [2:0]  take_partial;
     logic [2:0]  take_offset;
-    logic [2:0]  closes_outstanding;
+    logic [3:0]  closes_outstanding;
     logic        close_seen;
 
     logic            placing;
@@ -592,7 +592,7 @@ module drm_rate_dematcher (
             closes_outstanding <= '0;
         end else begin
             close_seen <= close_done;
-            closes_outstanding <= closes_outstanding + 3'(load_record && load_close) - 3'(close_seen);
+            closes_outstanding <= closes_outstanding + 4'(load_record && load_close) - 4'(close_seen);
         end
     end
 

@@ -21,12 +21,16 @@ module drm_region_table (
     output logic        job_valid,
     output logic [9:0]  job_base,
     output logic [1:0]  job_tti,
-    output logic [12:0] job_n,
     output logic [5:0]  job_user,
     output logic [2:0]  job_trch,
-    output logic        job_bad,
     output logic [4:0]  job_region,
-    output logic        close_done      // every closing segment or mark, pushed or not
+    output logic        close_done,     // every closing segment or mark, pushed or not
+
+    // READER LOOKUP
+    input  logic [4:0]  lookup_region,
+    output logic        lookup_ready,
+    output logic [12:0] lookup_n,
+    output logic        lookup_bad
 );
 
     // REGION ENTRIES
@@ -37,9 +41,8 @@ module drm_region_table (
 
     // SEGMENT RESULT
     logic        segment_push;
-    logic        segment_bad;
-    logic [12:0] segment_n;
 
+    logic [4:0]  read_region;
     logic        read_bad;
     logic        read_open;
     logic [2:0]  read_next;
@@ -50,15 +53,21 @@ module drm_region_table (
     logic        start_push;
     logic [12:0] start_n;
     logic        result_push;
-    logic        result_bad;
-    logic [12:0] result_n;
+
+    // ENTRY READ
+    // The reader looks up a job's N and bad bit through the same port, in
+    // any cycle without a segment start.
+    assign read_region = pl_start ? pl_region : lookup_region;
+    assign read_bad = entry_bad[read_region];
+    assign read_open = entry_open[read_region];
+    assign read_next = entry_next[read_region];
+    assign read_last_n = entry_last_n[read_region];
+
+    assign lookup_ready = !pl_start;
+    assign lookup_n = read_last_n;
+    assign lookup_bad = read_bad;
 
     // ENTRY UPDATE
-    assign read_bad = entry_bad[pl_region];
-    assign read_open = entry_open[pl_region];
-    assign read_next = entry_next[pl_region];
-    assign read_last_n = entry_last_n[pl_region];
-
     assign filled = (pl_n != 13'd0);
     assign update = pl_start && (pl_mark || filled);
 
@@ -118,31 +127,24 @@ module drm_region_table (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             segment_push <= 1'b0;
-            segment_bad <= 1'b0;
-            segment_n <= '0;
         end else if (pl_start) begin
             segment_push <= update && start_push;
-            segment_bad <= update_bad;
-            segment_n <= start_n;
         end
     end
 
     // A short segment can end in the cycle it starts.
     assign result_push = pl_start ? (update && start_push) : segment_push;
-    assign result_bad = pl_start ? update_bad : segment_bad;
-    assign result_n = pl_start ? start_n : segment_n;
 
     // READER JOB
     // The job trails the segment's last write by one cycle, so the reader
-    // never reads a word ahead of its write.
+    // never reads a word ahead of its write. Its N and bad bit stay in the
+    // region's entry, which nothing updates until the block has left.
     logic        hold_valid;
     logic        hold_close;
     logic [9:0]  hold_base;
     logic [1:0]  hold_tti;
-    logic [12:0] hold_n;
     logic [5:0]  hold_user;
     logic [2:0]  hold_trch;
-    logic        hold_bad;
     logic [4:0]  hold_region;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -151,10 +153,8 @@ module drm_region_table (
             hold_close <= 1'b0;
             hold_base <= '0;
             hold_tti <= '0;
-            hold_n <= '0;
             hold_user <= '0;
             hold_trch <= '0;
-            hold_bad <= 1'b0;
             hold_region <= '0;
         end else begin
             hold_valid <= pl_end && pl_close && result_push;
@@ -162,10 +162,8 @@ module drm_region_table (
             if (pl_end && pl_close) begin
                 hold_base <= pl_base;
                 hold_tti <= pl_tti;
-                hold_n <= result_n;
                 hold_user <= pl_user;
                 hold_trch <= pl_trch;
-                hold_bad <= result_bad;
                 hold_region <= pl_region;
             end
         end
@@ -177,22 +175,18 @@ module drm_region_table (
             close_done <= 1'b0;
             job_base <= '0;
             job_tti <= '0;
-            job_n <= '0;
             job_user <= '0;
             job_trch <= '0;
-            job_bad <= 1'b0;
             job_region <= '0;
         end else begin
-            assert (!hold_valid || (hold_n != 13'd0));
+            assert (!hold_valid || (entry_last_n[hold_region] != 13'd0));
             job_valid <= hold_valid;
             close_done <= hold_close;
             if (hold_valid) begin
                 job_base <= hold_base;
                 job_tti <= hold_tti;
-                job_n <= hold_n;
                 job_user <= hold_user;
                 job_trch <= hold_trch;
-                job_bad <= hold_bad;
                 job_region <= hold_region;
             end
         end

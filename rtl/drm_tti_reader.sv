@@ -2,17 +2,22 @@
 module drm_tti_reader (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // JOB QUEUE
     input  logic        job_valid,
     input  logic [9:0]  job_base,
     input  logic [1:0]  job_tti,
-    input  logic [12:0] job_n,
     input  logic [5:0]  job_user,
     input  logic [2:0]  job_trch,
-    input  logic        job_bad,
     input  logic [4:0]  job_region,
-    output logic [2:0]  job_free,
+    output logic [3:0]  job_free,
+
+    // REGION LOOKUP
+    output logic [4:0]  lookup_region,
+    input  logic        lookup_ready,
+    input  logic [12:0] lookup_n,
+    input  logic        lookup_bad,
 
     // TTI STORE
     output logic        rd_request,
@@ -36,21 +41,29 @@ module drm_tti_reader (
     input  logic        out_release
 );
 
-    localparam int QUEUE_DEPTH = 4;
+    localparam int QUEUE_DEPTH = 8;
 
     // JOB QUEUE STATE
-    logic [QUEUE_DEPTH-1:0][9:0]  queue_base;
-    logic [QUEUE_DEPTH-1:0][1:0]  queue_tti;
-    logic [QUEUE_DEPTH-1:0][12:0] queue_n;
-    logic [QUEUE_DEPTH-1:0][5:0]  queue_user;
-    logic [QUEUE_DEPTH-1:0][2:0]  queue_trch;
-    logic [QUEUE_DEPTH-1:0]       queue_bad;
-    logic [QUEUE_DEPTH-1:0][4:0]  queue_region;
-    logic [2:0]                   write_pointer;    // wrap bit and entry
-    logic [2:0]                   read_pointer;
-    logic [2:0]                   block_pointer;    // oldest job not yet sent
-    logic                         queue_pop;
-    logic                         queue_empty;
+    typedef struct packed {
+        logic [9:0] base;
+        logic [1:0] tti;
+        logic [5:0] user;
+        logic [2:0] trch;
+        logic [4:0] region;
+    } job_t;
+
+    job_t [QUEUE_DEPTH-1:0] queue;
+    job_t                   head;
+    logic [2:0]             write_pointer;
+    logic [2:0]             read_pointer;
+    logic                   queue_pop;
+    logic                   queue_empty;
+
+    // BLOCK LENGTHS
+    logic [2:0][10:0]       length_queue;     // taken jobs not yet sent, oldest first
+    logic [1:0]             length_count;
+    logic [15:0]            head_values;
+    logic [10:0]            head_length;
 
     // FILL STATE
     logic        job_active;
@@ -112,10 +125,6 @@ module drm_tti_reader (
     logic                  beat_last;
     logic                  block_done;
     logic                  bypass;
-    logic                  block_waiting;
-    logic [12:0]           block_n;
-    logic [1:0]            block_tti;
-    logic [15:0]           block_values;
     logic [1:0]            last_beat_leaving;
     logic                  next_drain_pointer;
     logic [2:0]            next_beat;
@@ -131,66 +140,90 @@ module drm_tti_reader (
     logic [2:0]            beat_count;
 
     // JOB QUEUE
-    // A job keeps its entry until its last beat has been sent, because the
-    // entry also gives the block's length to the top.
-    assign queue_empty = (read_pointer == write_pointer);
-    assign queue_pop = !job_active && !queue_empty;
+    // A job holds only what the lane cannot look up again. N and the bad bit
+    // are read from the region table when the job is taken, because the top
+    // keeps the region reserved until the block has left on dec_.
+    assign queue_empty = (job_free == 4'(QUEUE_DEPTH));
+    assign head = queue[read_pointer];
+    assign lookup_region = head.region;
+    assign queue_pop = !job_active && !queue_empty && lookup_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            queue_base <= '0;
-            queue_tti <= '0;
-            queue_n <= '0;
-            queue_user <= '0;
-            queue_trch <= '0;
-            queue_bad <= '0;
-            queue_region <= '0;
-            write_pointer <= '0;
-        end else if (job_valid) begin
-            assert (job_free != 3'd0);
-            queue_base[write_pointer[1:0]] <= job_base;
-            queue_tti[write_pointer[1:0]] <= job_tti;
-            queue_n[write_pointer[1:0]] <= job_n;
-            queue_user[write_pointer[1:0]] <= job_user;
-            queue_trch[write_pointer[1:0]] <= job_trch;
-            queue_bad[write_pointer[1:0]] <= job_bad;
-            queue_region[write_pointer[1:0]] <= job_region;
-            write_pointer <= write_pointer + 3'd1;
+    // One clock gate per entry, so the fields load the job bus without a
+    // hold multiplexer.
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+        logic entry_clk;
+        job_t entry;
+
+        drm_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (job_valid && (write_pointer == 3'(e))),
+            .scan_en   (scan_en),
+            .gated_clk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry <= '0;
+            end else begin
+                entry <= {job_base, job_tti, job_user, job_trch, job_region};
+            end
         end
+
+        assign queue[e] = entry;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            write_pointer <= '0;
             read_pointer <= '0;
-            block_pointer <= '0;
-            job_free <= 3'(QUEUE_DEPTH);
+            job_free <= 4'(QUEUE_DEPTH);
         end else begin
+            assert (!job_valid || (job_free != 4'd0));
+            if (job_valid) begin
+                write_pointer <= write_pointer + 3'd1;
+            end
             if (queue_pop) begin
                 read_pointer <= read_pointer + 3'd1;
             end
-            if (block_done) begin
-                block_pointer <= block_pointer + 3'd1;
-            end
-            job_free <= job_free - 3'(job_valid) + 3'(block_done);
+            job_free <= job_free - 4'(job_valid) + 4'(queue_pop);
         end
     end
 
     // BLOCK ANNOUNCEMENT
     // A TTI leaves as one block of ceil(N F / 8) beats, which the top
-    // credits in full. The next block is shown one cycle after the last
-    // beat of the current one has left the reader.
-    assign block_waiting = (block_pointer != write_pointer);
-    assign block_n = queue_n[block_pointer[1:0]];
-    assign block_tti = queue_tti[block_pointer[1:0]];
-    assign block_values = {3'd0, block_n} << block_tti;
+    // credits in full. The length is kept from the take until the block's
+    // last beat has left, for at most three jobs: the one being read and two
+    // in the transposing store. The next block is shown one cycle after the
+    // last beat of the current one has left the reader.
+    assign head_values = {3'd0, lookup_n} << head.tti;
+    assign head_length = 11'((head_values + 16'd7) >> 3);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            length_queue <= '0;
+            length_count <= '0;
+        end else begin
+            // A job is taken only once its predecessor has issued every read,
+            // so at most two lengths are held then.
+            assert (!queue_pop || (length_count != 2'd3));
+            for (int i = 0; i < 3; i++) begin
+                if (queue_pop && (length_count - 2'(block_done) == 2'(i))) begin
+                    length_queue[i] <= head_length;
+                end else if (block_done && (i < 2)) begin
+                    length_queue[i] <= length_queue[i + 1];
+                end
+            end
+            length_count <= length_count + 2'(queue_pop) - 2'(block_done);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_pending <= 1'b0;
             out_length <= '0;
         end else begin
-            out_pending <= block_waiting;
-            out_length <= 11'((block_values + 16'd7) >> 3);
+            out_pending <= (length_count != 2'd0);
+            out_length <= length_queue[0];
         end
     end
 
@@ -278,15 +311,15 @@ module drm_tti_reader (
             fill_pointer <= 1'b0;
         end else if (queue_pop) begin
             job_active <= 1'b1;
-            job_tti_active <= queue_tti[read_pointer[1:0]];
-            job_user_active <= queue_user[read_pointer[1:0]];
-            job_trch_active <= queue_trch[read_pointer[1:0]];
-            job_bad_active <= queue_bad[read_pointer[1:0]];
-            job_region_active <= queue_region[read_pointer[1:0]];
-            job_width <= 10'((14'(queue_n[read_pointer[1:0]]) + 14'd7) >> 3);
-            rows_left <= queue_n[read_pointer[1:0]];
-            block_addr <= queue_base[read_pointer[1:0]];
-            rd_addr <= queue_base[read_pointer[1:0]];
+            job_tti_active <= head.tti;
+            job_user_active <= head.user;
+            job_trch_active <= head.trch;
+            job_bad_active <= lookup_bad;
+            job_region_active <= head.region;
+            job_width <= 10'((14'(lookup_n) + 14'd7) >> 3);
+            rows_left <= lookup_n;
+            block_addr <= head.base;
+            rd_addr <= head.base;
             column <= '0;
             first_block <= 1'b1;
         end else if (rd_grant) begin
