@@ -76,7 +76,6 @@ module drm_frame_scheduler (
         E_REGION,
         E_COLUMN,
         E_CALC,
-        E_SEND_A,
         E_SEND_B,
         E_SEND_C
     } state_t;
@@ -132,6 +131,7 @@ module drm_frame_scheduler (
 
     // CREDITS
     logic [3:0][2:0]       credit;
+    logic [3:0][2:0]       credit_next;    // with this cycle's returns
     logic [3:0]            sent;           // a beat leaves in this cycle
 
     // ENGINE REGISTERS
@@ -188,6 +188,26 @@ module drm_frame_scheduler (
     logic        segment_close;
     logic [9:0]  segment_width;
     logic [9:0]  segment_column;
+
+    // NEXT SEGMENT
+    // The channel word and TFCS row of a frame's next segment are read while
+    // the current one is prepared and sent. Its responses come word first.
+    logic        fetch_row_pending;
+    logic [1:0]  fetch_responses;
+    logic        fetch_ready;
+    logic [2:0]  fetch_channel;
+    logic        fetch_turbo;
+    logic [1:0]  fetch_tti;
+    logic [2:0]  fetch_index;
+    logic [4:0]  fetch_region;
+    logic [9:0]  fetch_base;
+    logic [12:0] fetch_n;
+    logic [13:0] fetch_delta;
+    logic        fetch_idle;
+    logic        chained;               // next segment loaded while this one is sent
+    logic        calc_ready;
+    logic        prepared;              // a segment waits for credits, ready to send
+    logic [1:0]  prepared_lane;
 
     // TABLE READS
     logic [3:0]  read_remaining;
@@ -387,8 +407,11 @@ module drm_frame_scheduler (
     logic [1:0] pick;
     logic       pick_found;
 
+    // A credit returned in this cycle counts, because a beat leaves in the
+    // next cycle at the earliest and no beat leaves in a choosing state.
     for (genvar l = 0; l < 4; l++) begin : g_job
-        assign job[l] = emit_active[l] ? (emit_header[l] ? (credit[l] != 3'd0) : (credit[l] >= 3'd3)) : (queue_fill[l] != 2'd0);
+        assign credit_next[l] = credit[l] + {2'b00, desc_release[l]};
+        assign job[l] = emit_active[l] ? (emit_header[l] ? (credit_next[l] != 3'd0) : (credit_next[l] >= 3'd3)) : (queue_fill[l] != 2'd0);
     end
 
     always_comb begin
@@ -412,6 +435,37 @@ module drm_frame_scheduler (
             2'd3: segment_column_index = {segment_index[0], segment_index[1], segment_index[2]};
             default: segment_column_index = 3'd0;
         endcase
+    end
+
+    // SEGMENT GEOMETRY
+    logic        geometry_close;
+    logic [9:0]  geometry_width;
+    logic [9:0]  geometry_column;
+
+    assign geometry_close = segment_index == 3'((4'd1 << segment_tti) - 4'd1);
+    assign geometry_width = 10'((segment_n + 13'd7) >> 3);
+    assign geometry_column = segment_base + (segment_column_index[0] ? segment_width : 10'd0) + (segment_column_index[1] ? {segment_width[8:0], 1'b0} : 10'd0) + (segment_column_index[2] ? {segment_width[7:0], 2'b00} : 10'd0);
+    assign fetch_idle = !fetch_row_pending && (fetch_responses == 2'd0);
+
+    // A segment is ready once its calculation is done and the next one's
+    // reads are in; a mark needs neither. The lane being emitted has no job
+    // while it lacks credits, so any job then belongs to another lane.
+    logic segment_ready;
+    logic a_send;
+
+    assign segment_ready = emit_context[lane].drop || ((calc_done || calc_ready) && fetch_idle);
+    assign a_send = (state == E_CALC) && segment_ready && (credit_next[lane] >= 3'd3);
+
+    // A calculation finishes with a one-cycle pulse, which is kept until the
+    // next start in case the next segment's reads are still out.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            calc_ready <= 1'b0;
+        end else if (calc_start) begin
+            calc_ready <= 1'b0;
+        end else if (calc_done) begin
+            calc_ready <= 1'b1;
+        end
     end
 
     // DESCRIPTOR BEATS
@@ -476,6 +530,20 @@ module drm_frame_scheduler (
             segment_close <= 1'b0;
             segment_width <= '0;
             segment_column <= '0;
+            fetch_row_pending <= 1'b0;
+            fetch_responses <= '0;
+            fetch_ready <= 1'b0;
+            fetch_channel <= '0;
+            fetch_turbo <= 1'b0;
+            fetch_tti <= '0;
+            fetch_index <= '0;
+            fetch_region <= '0;
+            fetch_base <= '0;
+            fetch_n <= '0;
+            fetch_delta <= '0;
+            chained <= 1'b0;
+            prepared <= 1'b0;
+            prepared_lane <= '0;
             read_remaining <= '0;
             read_sel <= 1'b0;
             read_addr <= '0;
@@ -510,6 +578,28 @@ module drm_frame_scheduler (
                 read_addr <= read_addr + 8'd1;
             end
 
+            // NEXT SEGMENT READS
+            if (fetch_row_pending && read_remaining == 4'd0) begin
+                read_sel <= 1'b1;
+                read_addr <= emit_context[lane].row_base + 8'(fetch_channel);
+                read_remaining <= 4'd1;
+                fetch_row_pending <= 1'b0;
+            end
+            if (response_valid && fetch_responses != 2'd0) begin
+                fetch_responses <= fetch_responses - 2'd1;
+                if (fetch_responses == 2'd2) begin
+                    fetch_turbo <= response[2];
+                    fetch_tti <= word_tti;
+                    fetch_index <= word_index;
+                    fetch_region <= word_region;
+                    fetch_base <= word_base;
+                end else begin
+                    fetch_n <= row_n;
+                    fetch_delta <= row_delta;
+                    fetch_ready <= 1'b1;
+                end
+            end
+
             case (state)
                 IDLE: begin
                     if (pick_found) begin
@@ -519,7 +609,13 @@ module drm_frame_scheduler (
                             state <= D_START;
                         end else if (emit_header[pick]) begin
                             state <= E_HEADER;
+                        end else if (prepared && (prepared_lane == pick)) begin
+                            prepared <= 1'b0;
+                            cfn <= emit_context[pick].cfn;
+                            state <= E_CALC;
                         end else begin
+                            prepared <= 1'b0;
+                            fetch_ready <= 1'b0;
                             state <= E_PARAM;
                             cfn <= emit_context[pick].cfn;
                             read_sel <= 1'b0;
@@ -763,43 +859,83 @@ module drm_frame_scheduler (
                         segment_n <= row_n;
                         segment_delta <= row_delta;
                         row_requested <= 1'b0;
+                        if (emit_remaining[lane] != 4'd1) begin
+                            read_sel <= 1'b0;
+                            read_addr <= emit_context[lane].channel_base + 8'(emit_channel[lane]) + 8'd1;
+                            read_remaining <= 4'd1;
+                            fetch_row_pending <= 1'b1;
+                            fetch_responses <= 2'd2;
+                            fetch_channel <= emit_channel[lane] + 3'd1;
+                        end
                         state <= E_REGION;
                     end
                 end
 
                 // A mark carries N = 0, so its column word is the region base.
                 E_REGION: begin
-                    segment_close <= segment_index == 3'((4'd1 << segment_tti) - 4'd1);
+                    segment_close <= geometry_close;
                     if (emit_context[lane].drop) begin
                         segment_n <= '0;
                         segment_width <= '0;
                     end else begin
-                        segment_width <= 10'((segment_n + 13'd7) >> 3);
+                        segment_width <= geometry_width;
                         calc_start <= 1'b1;
                     end
                     state <= E_COLUMN;
                 end
 
                 E_COLUMN: begin
-                    segment_column <= segment_base + (segment_column_index[0] ? segment_width : 10'd0) + (segment_column_index[1] ? {segment_width[8:0], 1'b0} : 10'd0) + (segment_column_index[2] ? {segment_width[7:0], 2'b00} : 10'd0);
+                    segment_column <= geometry_column;
                     state <= E_CALC;
                 end
 
+                // The A beat leaves as soon as the segment is ready and the
+                // lane has room for all three beats. A segment loaded while
+                // the one before it was sent has had no credit check, so it
+                // waits here, and is kept for the lane's next turn when
+                // another lane has work. The A beat is the last to read the
+                // segment registers, so the next segment loads with it and
+                // its calculation starts. The calculator changes its results
+                // only in its last cycle, after the C beat has left.
                 E_CALC: begin
-                    if (emit_context[lane].drop || calc_done) begin
-                        state <= E_SEND_A;
+                    if (a_send) begin
+                        desc_valid[lane] <= 1'b1;
+                        desc_data <= a_beat;
+                        chained <= fetch_ready;
+                        if (fetch_ready) begin
+                            calc_start <= 1'b1;
+                            segment_turbo <= fetch_turbo;
+                            segment_tti <= fetch_tti;
+                            segment_index <= fetch_index;
+                            segment_region <= fetch_region;
+                            segment_base <= fetch_base;
+                            segment_n <= fetch_n;
+                            segment_delta <= fetch_delta;
+                            fetch_ready <= 1'b0;
+                            if (emit_remaining[lane] > 4'd2) begin
+                                read_sel <= 1'b0;
+                                read_addr <= emit_context[lane].channel_base + 8'(fetch_channel) + 8'd1;
+                                read_remaining <= 4'd1;
+                                fetch_row_pending <= 1'b1;
+                                fetch_responses <= 2'd2;
+                                fetch_channel <= fetch_channel + 3'd1;
+                            end
+                        end
+                        state <= E_SEND_B;
+                    end else if (segment_ready && (job != 4'd0)) begin
+                        prepared <= 1'b1;
+                        prepared_lane <= lane;
+                        state <= IDLE;
                     end
-                end
-
-                E_SEND_A: begin
-                    desc_valid[lane] <= 1'b1;
-                    desc_data <= a_beat;
-                    state <= E_SEND_B;
                 end
 
                 E_SEND_B: begin
                     desc_valid[lane] <= 1'b1;
                     desc_data <= b_beat;
+                    if (chained) begin
+                        segment_close <= geometry_close;
+                        segment_width <= geometry_width;
+                    end
                     state <= E_SEND_C;
                 end
 
@@ -811,7 +947,12 @@ module drm_frame_scheduler (
                     if (emit_remaining[lane] == 4'd1) begin
                         emit_active[lane] <= 1'b0;
                     end
-                    state <= IDLE;
+                    if (chained) begin
+                        segment_column <= geometry_column;
+                        state <= E_CALC;
+                    end else begin
+                        state <= IDLE;
+                    end
                 end
 
                 default: begin
@@ -852,7 +993,7 @@ module drm_frame_scheduler (
     // choice in the following IDLE cycle already sees it.
     logic       sending;
 
-    assign sending = (state == E_HEADER) || (state == E_SEND_A) || (state == E_SEND_B) || (state == E_SEND_C);
+    assign sending = (state == E_HEADER) || a_send || (state == E_SEND_B) || (state == E_SEND_C);
 
     logic [3:0] pop_lane;
     logic [3:0] push_lane;

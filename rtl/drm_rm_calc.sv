@@ -319,9 +319,6 @@ module drm_rm_calc (
                         end else begin
                             mode <= 2'd1;
                         end
-                        eini2 <= '0;
-                        eplus2 <= '0;
-                        eminus2 <= '0;
                         third_dividend <= {1'b0, size};
                         third_residue <= '0;
                         third_count <= 3'd6;
@@ -468,11 +465,16 @@ module drm_rm_calc (
                     state <= FINISH;
                 end
 
+                // The results change only here, so the scheduler can start
+                // the next segment while it still sends this one's.
                 FINISH: begin
                     if (!stream) begin
                         eini1 <= zero_stream ? 15'd0 : e_initial;
                         eplus1 <= zero_stream ? 15'd0 : a_x;
                         eminus1 <= zero_stream ? 15'd0 : e_minus;
+                        eini2 <= '0;
+                        eplus2 <= '0;
+                        eminus2 <= '0;
                     end else begin
                         eini2 <= zero_stream ? 15'd0 : e_initial;
                         eplus2 <= zero_stream ? 15'd0 : a_x;
