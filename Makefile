@@ -278,7 +278,7 @@ gatesim-bad-inputs: $(LANE_NETLIST) $(TOP_NETLIST)
 # by the top-level bench, built here with the frame buffer's own model, the kit's models of the other
 # SRAMs and models of the two kit cells in the RTL.
 # Verilator's own report lines, which begin with "- ", follow the bench's verdict.
-KNOWN_MISSES := uneven_segments
+KNOWN_MISSES :=
 BENCH_SRAM_MODELS := tests/kit_cells.sv tb/frame_buffer_model.sv \
 	$(foreach sram,$(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAMS)),$(SRAM_DIR)/verilog/$(sram).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

@@ -287,33 +287,26 @@ open items.
        2,393-value job, which keeps its entry until all 300 beats have
        left, and by three short jobs behind it. The dematcher's gate stays
        shut for 305 of the frame's 956 cycles, the deinterleaver stalls
-       behind it and ``sym_ready`` falls.
+       behind it and ``sym_ready`` falls. With the queue unbounded the
+       frame still takes 743 cycles, because the top's frame scheduler
+       spends 17 cycles on each segment (table read 4, row 2, region 1,
+       column 1, rate-matching calculation 5, three send beats) while the
+       lane waits for descriptors.
      - high
-     - Prepared, not applied. Probes on a copy of the RTL gave 917
-       cycles with eight entries and 743 with sixteen, so the queue is not
-       the only limiter. A second trace with sixteen entries shows the
-       other one in the top's frame scheduler, not in the descriptor
-       credits: its shared engine spends 17 cycles on each segment (table
-       read 4, row 2, region 1, column 1, rate-matching calculation 5,
-       three send beats), while the lane's descriptor queue is empty and
-       credits are free. A probe that also skips the calculation for a
-       segment without rate matching and starts it as the row arrives (12
-       cycles a segment) gave 700, 671, 669, 650 and 671 cycles for the
-       five splits, so the split with seven 1-symbol segments still fails
-       (its steady frames take 682). That probe passed the other twelve
-       bench runs. Passing every split needs an engine that overlaps table
-       reads, calculation and sending. Sixteen queue entries cost about
-       490 flops a lane. The RTL is frozen, and a fix changes the lane, so
-       it needs a new physical pass of both levels. A third probe overlaps
-       the engine's work: it reads the next segment of the same lane while
-       the current one is sent, asks for the TFCS row in the cycle that the
-       channel word is granted, and starts the calculation from the row
-       word, so a segment costs 6 cycles (8 when it waits for credits).
-       With the reader's queue at ten entries (1 + 7 + 1 for seven short
-       jobs behind a draining long block) the five splits take 673, 658,
-       641, 648 and 656 cycles, and every bench run passes. That change
-       adds about 250 flops a lane (RTL count), which leaves the top's
-       chains 7.1% shorter than a lane's, within the 10%. It stands on the
-       branch ``uneven-segments-fix`` and is not on the frozen RTL.
-     - bench case ``uneven_segments`` (``make known-misses``), which fails
-       and stands in the pending list
+     - Applied after RTL freeze, in both limiters. The reader's job entries
+       keep only base, F code, user, channel and region (26 bits), are
+       freed when the reader takes the job, and number eight, enough for
+       seven short jobs behind a long block that is still being sent plus
+       the next long segment's job. N and the bad bit are read from the
+       region table when the job is taken, which the top's reservation of
+       the region makes safe, and the beat counts of taken jobs are kept
+       until their last beat. The scheduler reads the channel word and TFCS
+       row of a frame's next segment while the current one is prepared and
+       sent, starts its calculation as the A beat leaves, and keeps a
+       segment that waits for credits, so later segments take 6 to 7.5
+       cycles instead of 17. The five splits take 675, 660, 645, 631 and
+       663 cycles. The lane synthesizes to 560,927 um2 scanned (555,373
+       frozen, 52.5% projected on the frozen outline) and the top to
+       535,515 um2 (526,774 frozen). Both levels need a new physical pass.
+     - bench case ``uneven_segments`` in the bench run ``workload``, with
+       the assertions on the 8-cycle bound and on the job queue active

@@ -263,6 +263,17 @@ and, for each frame, reads the user context, looks for the TFCI, reads the
 channel parameters and the TFCS rows, checks the frame, computes the
 accumulator parameters, and sends the frame's descriptors to its lane.
 
+The first segment of a frame takes about 13 cycles from its table reads to
+its A beat. While a segment is prepared and sent, the engine already reads
+the channel word and TFCS row of the frame's next segment, loads it when
+the A beat leaves and starts its calculation then. Each later segment
+takes 6 cycles, or about 7.5 when the credits for the lane's two queued
+segments set the pace. The engine stays with the frame while the lane has credits
+for a whole segment. A segment that waits for credits is kept, and the
+engine serves other lanes meanwhile. The kept segment is sent when its
+lane is next served, unless another lane's segment has needed the engine's
+registers, in which case it is read again.
+
 TFCI store
 ~~~~~~~~~~
 
@@ -472,12 +483,25 @@ transposing buffer, using each macro in the cycles the writer leaves free,
 and sends F beats (fewer in the last block). Beats go to the top under
 credits, so a stalled ``dec_`` port stops the reader but never the writer.
 The reader shows the next block's beat count on ``out_length`` with
-``out_pending``. The top's merger picks a lane in round-robin order and
-sends it exactly that many credits, as room in its shared queue allows, so
-no credit is left over at the block's end. ``out_pending`` and
-``out_length`` change only after the block's last beat has been sent, and
-show the next block no later than three cycles after the cycle in which
-that beat is on the lane's pins. The merger reads a lane's pins again only
+``out_pending`` from the cycle after it has taken the block's job. The
+top's merger picks a lane in round-robin order and sends it exactly that
+many credits, as room in its shared queue allows, so no credit is left
+over at the block's end. ``out_pending`` and ``out_length`` change only
+after the block's last beat has been sent, and show the next block, if its
+job has been taken, no later than three cycles after the cycle in which
+that beat is on the lane's pins.
+
+The job queue holds eight waiting jobs. An entry keeps only the base, the F
+code, the user, the channel and the region (26 bits), and is freed when the
+reader takes the job. N and the bad bit are then read from the region's
+entry in the region table, through its read port in a cycle without a
+segment start. This is safe because the top keeps the region reserved
+until the block has left on ``dec_``, so no segment or mark updates the
+entry while the job waits. The beat counts of taken jobs are kept until
+their last beat, for at most three jobs (one being read and two in the
+transposing buffer). Eight entries hold the seven short jobs of a frame
+behind a long block that is still being sent, plus the next long segment's
+job. The merger reads a lane's pins again only
 after that, and it moves to the next lane when it sends a block's last
 credit, so blocks of different lanes follow each other without a gap.
 
@@ -523,9 +547,9 @@ pl_end            out   last cycle of a segment (also for an empty
 
 The writer drives the TTI store with a word address (10 bits), 64 data bits
 and an 8-bit byte mask. The lane's region table is updated at the start of
-each segment or mark, and a reader job (base, F code, N, user, channel,
-bad, region) is pushed when a closing segment's last write has been issued,
-or at a closing mark whose region's last N is not 0. A closing segment or
+each segment or mark, and a reader job (base, F code, user, channel,
+region) is pushed when a closing segment's last write has been issued, or
+at a closing mark whose region's last N is not 0. A closing segment or
 mark starts only when the reader's job queue has room for every job that
 the writer has not yet pushed.
 
@@ -770,6 +794,13 @@ takes the outline from the two synthesized netlists:
 
 These figures come from run 6 (RTL of commit 54de168) and move with the RTL. The outline is locked
 only after the first routed pass.
+
+The reader's narrower jobs and the scheduler's overlapped emission (review
+row R28) bring the lane to 28,589 cells and 5,633 flops, 560,927 um2
+scanned, and the top to 26,194 cells and 5,557 flops, 535,515 um2 scanned.
+On the frozen outline that is 1.2 x 560,927 / 1,282,278 = 52.5% in a lane
+and 1.2 x 535,515 / 1,232,726 = 52.1% at the top, before the offsets that
+the final databases showed against these projections.
 
 Power
 -----

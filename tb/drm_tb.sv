@@ -1060,7 +1060,7 @@ module drm_tb;
   // Every split has eight unpunctured segments, so each one is held to 2,400/P + 80 cycles at P = 4.
   task automatic run_uneven_segments();
     frame_limit = 2400 / 4 + 80;
-    run_case(case_name);
+    run_case("uneven_segments");
     if (split_number == 0)
       fail($sformatf("case %s: no split was measured", case_name));
     else
@@ -2346,7 +2346,10 @@ module drm_tb;
       "resets":   run_resets();
       "ring":     run_ring();
       "mbist":    run_mbist();
-      "uneven_segments": run_uneven_segments();
+      "workload": begin
+        run_case(case_name);
+        run_uneven_segments();
+      end
       "tfci_errors": begin
         run_case(case_name);
         run_case("frame_rules");
