@@ -268,9 +268,9 @@ its A beat. While a segment is prepared and sent, the engine already reads
 the channel word and TFCS row of the frame's next segment, loads it when
 the A beat leaves and starts its calculation then. Each later segment
 takes 6 cycles, or about 7.5 when the credits for the lane's two queued
-segments set the pace. The engine stays with the frame while the lane has credits
-for a whole segment. A segment that waits for credits is kept, and the
-engine serves other lanes meanwhile. The kept segment is sent when its
+segments set the pace. The engine stays with the frame while the lane has
+credits for a whole segment. A segment that waits for credits is kept, and
+the engine serves other lanes meanwhile. The kept segment is sent when its
 lane is next served, unless another lane's segment has needed the engine's
 registers, in which case it is read again.
 
@@ -489,7 +489,9 @@ many credits, as room in its shared queue allows, so no credit is left
 over at the block's end. ``out_pending`` and ``out_length`` change only
 after the block's last beat has been sent, and show the next block, if its
 job has been taken, no later than three cycles after the cycle in which
-that beat is on the lane's pins.
+that beat is on the lane's pins. The merger reads a lane's pins again only
+after that, and it moves to the next lane when it sends a block's last
+credit, so blocks of different lanes follow each other without a gap.
 
 The job queue holds eight waiting jobs. An entry keeps only the base, the F
 code, the user, the channel and the region (26 bits), and is freed when the
@@ -501,9 +503,7 @@ entry while the job waits. The beat counts of taken jobs are kept until
 their last beat, for at most three jobs (one being read and two in the
 transposing buffer). Eight entries hold the seven short jobs of a frame
 behind a long block that is still being sent, plus the next long segment's
-job. The merger reads a lane's pins again only
-after that, and it moves to the next lane when it sends a block's last
-credit, so blocks of different lanes follow each other without a gap.
+job.
 
 Unit interfaces inside the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
