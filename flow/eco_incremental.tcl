@@ -191,6 +191,15 @@ if {!$converged} {
     # cross a tile at the lane's pin edge that the global router counts as full. The detailed router works on
     # the real tracks there, and its violations carry over to the next round, so a small overflow is allowed.
     global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/${to}_congestion.rpt
+    set overflows 0
+    if {[file exists $build/reports/${to}_congestion.rpt]} {
+        set congestion_report [open $build/reports/${to}_congestion.rpt]
+        set overflows [regexp -all -line {^violation type:} [read $congestion_report]]
+        close $congestion_report
+    }
+    if {$overflows > 20} {
+        error "$to: $overflows congested tiles after the global route"
+    }
 
     dict for {name guides} $kept_guides {
         set net [$block findNet $name]
