@@ -229,3 +229,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0 after each ECO route; sign-off DRC not read
      - 668,038
+   * - `run 15 <run15_from_empty.rst>`_
+     - drm_lane
+     - 54de168
+     - make signoff from an empty build folder: route, ECO, views, GDS, sign-off (PASS)
+     - +0.234
+     - 0.00
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 673,171
+   * - `run 15 <run15_from_empty.rst>`_
+     - drm_top
+     - 54de168
+     - same run: route, four incremental ECO rounds, GDS, sign-off (FAIL on two stale pending rows and one recorded figure, then signed off again); flat timing fails
+     - +0.232
+     - 0.00
+     - +0.009 (fast, shift)
+     - 0
+     - 0 after each ECO route; sign-off DRC clean
+     - 679,157

@@ -1,39 +1,45 @@
 name,figure,value
 drm_lane,bench_frame_cycles,648
+drm_lane,bench_frame_cycles_split0,675
+drm_lane,bench_frame_cycles_split1,660
+drm_lane,bench_frame_cycles_split2,645
+drm_lane,bench_frame_cycles_split3,631
+drm_lane,bench_frame_cycles_split4,663
 drm_lane,bench_full_load_end_ns,147035
 drm_lane,bench_full_load_start_ns,113778
 drm_lane,bench_mbist_cycles,5131
 drm_lane,bench_mbist_end_ns,61521
 drm_lane,bench_mbist_start_ns,13752
-drm_lane,cell_area_um2,673171
+drm_lane,bench_uneven_frame_cycles,675
+drm_lane,cell_area_um2,681420
 drm_lane,core_area_um2,1.88378e+06
 drm_lane,die_area_um2,1.92492e+06
-drm_lane,excepted_endpoints,22392
+drm_lane,excepted_endpoints,22556
 drm_lane,exceptions,16
-drm_lane,hold_slack_ns,0.055721
+drm_lane,hold_slack_ns,0.032418
 drm_lane,max_delays_ns,48.51
 drm_lane,period_ns,8.51
-drm_lane,power_mw,51.696
-drm_lane,setup_slack_ns,0.234071
-drm_lane,synth_cells,35541
-drm_lane,timed_endpoints,70930
-drm_lane,wire_length_um,2.09222e+06
+drm_lane,power_mw,50.3778
+drm_lane,setup_slack_ns,0.166627
+drm_lane,synth_cells,35805
+drm_lane,timed_endpoints,71476
+drm_lane,wire_length_um,2.16571e+06
 drm_top,bench_frame_cycles,648
 drm_top,bench_full_load_end_ns,147035
 drm_top,bench_full_load_start_ns,113778
 drm_top,bench_mbist_cycles,5131
 drm_top,bench_mbist_end_ns,61521
 drm_top,bench_mbist_start_ns,13752
-drm_top,cell_area_um2,677243
+drm_top,cell_area_um2,679157
 drm_top,core_area_um2,9.07507e+06
 drm_top,die_area_um2,9.07507e+06
-drm_top,excepted_endpoints,23244
+drm_top,excepted_endpoints,23236
 drm_top,exceptions,61
-drm_top,hold_slack_ns,0.011965
+drm_top,hold_slack_ns,0.008954
 drm_top,max_delays_ns,98.51
 drm_top,period_ns,8.51
-drm_top,power_mw,242.108
-drm_top,setup_slack_ns,0.297673
+drm_top,power_mw,242.105
+drm_top,setup_slack_ns,0.232149
 drm_top,synth_cells,28259
-drm_top,timed_endpoints,70052
-drm_top,wire_length_um,3.63222e+06
+drm_top,timed_endpoints,70048
+drm_top,wire_length_um,3.63733e+06
