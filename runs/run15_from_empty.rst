@@ -148,9 +148,13 @@ through three placement buffers of drive 1 and 2 to ``in_count[0]``. The
 top's own sign-off times the top against the lanes' timing views and reads
 +0.232 ns at worst. The hold misses include the ``tfci_cfn`` inputs, whose
 budget counts from the clock's mean arrival, which the flat session takes
-over the lanes' registers too (run 13's record). Why the internal path loses
-0.28 ns between the two sessions was not traced. It stays in the pending list
-as ``flat_timing``.
+over the lanes' registers too (run 13's record). On the internal path the
+flat session launches 0.047 ns later (4.955 against 4.908 ns) and takes
+7.509 ns from clock pin to data pin against the sign-off's 7.270 ns, about 3%
+more on every stage (``_35814_``, an ``sg13g2_xnor2_1``, 0.938 against
+0.914 ns). Both sessions read the same slow-corner SPEF, whose capacitance
+unit already carries the 12%. The cause was not traced. The miss stays in
+the pending list as ``flat_timing``.
 
 Antennas read strictly
 ----------------------

@@ -133,8 +133,9 @@ limits as the outline.
   the `tfci_cfn` inputs. An input's budget counts from the register that
   `at_mean_arrival` picks as the clock's mean arrival, and in the flat
   session that mean takes in the lanes' 22,000 registers too, so port
-  paths lose about 0.13 ns there (run 13). Why the internal path loses
-  0.28 ns between the two sessions was not traced.
+  paths lose about 0.13 ns there (run 13). On the internal path the flat
+  session launches 0.05 ns later and takes 0.24 ns longer from clock pin
+  to data pin, about 3% on every stage. The cause was not traced.
 * `make signoff` from an empty build folder ran to its end in run 15 in
   3 h 17 min on twelve threads: the lane in 31 minutes to its GDS, the
   top's route in 21 minutes and its four ECO rounds in 72. It failed on two
