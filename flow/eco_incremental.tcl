@@ -187,19 +187,7 @@ if {!$converged} {
     foreach {layer adjustment} $routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    # Run 16's first round stopped on a single overflow of one track, where a moved lane output net had to
-    # cross a tile at the lane's pin edge that the global router counts as full. The detailed router works on
-    # the real tracks there, and its violations carry over to the next round, so a small overflow is allowed.
-    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/${to}_congestion.rpt
-    set overflows 0
-    if {[file exists $build/reports/${to}_congestion.rpt]} {
-        set congestion_report [open $build/reports/${to}_congestion.rpt]
-        set overflows [regexp -all -line {^violation type:} [read $congestion_report]]
-        close $congestion_report
-    }
-    if {$overflows > 20} {
-        error "$to: $overflows congested tiles after the global route"
-    }
+    global_route -congestion_iterations 50 -congestion_report_file $build/reports/${to}_congestion.rpt
 
     dict for {name guides} $kept_guides {
         set net [$block findNet $name]
