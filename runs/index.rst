@@ -249,3 +249,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0 after each ECO route; sign-off DRC clean
      - 679,157
+   * - `run 16 <run16_uneven_segments.rst>`_
+     - drm_lane
+     - ae12579
+     - from an empty build folder on the uneven_segments fix: route, ECO, GDS, sign-off (PASS after a run with --record)
+     - +0.167
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 681,420
+   * - `run 16 <run16_uneven_segments.rst>`_
+     - drm_top
+     - ae12579
+     - same run: route (0 violations); the first ECO round stops on one congested tile of its incremental global route
+     - +0.40 (global route)
+     - 0.00
+     - +0.06 (global route)
+     - 0
+     - 0 after the route
+     - not read

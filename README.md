@@ -38,10 +38,9 @@ empty build folder at that commit. Its lane gives SIGNOFF PASS (28 checks)
 with setup +0.167 ns and hold +0.032 ns, from a second run with `--record`
 after the first failed only on the recorded figures that the fix moves. Its
 top was routed, and its first ECO round stopped on one congested tile of
-the incremental global route. The round now allows a small overflow (commit
-ae0df95), and it was running again when this was written. The top has not
-been signed off on this RTL, so on main the lane is signed off and the top
-is not. The top's figures below are from the frozen RTL.
+the incremental global route (run 16's record). The top has not been
+signed off on this RTL, so on main the lane is signed off and the top is
+not. The top's figures below are from the frozen RTL.
 
 Figures are from run 15 unless the row names another run.
 
@@ -106,11 +105,13 @@ limits as the outline.
 ## Open
 
 * The top has not been signed off on the RTL of ae12579. Run 16's lane
-  passes, and its top was in its ECO rounds when this was written. The
-  first round stopped on one congested tile (GRT-0116) at a lane pin edge,
-  on the net `pin_out_data[78]`, which the round now allows for. Rounds
-  after the first can now keep their database when they find nothing to
-  repair (commits 4081a69 and c955802), which has not run to the end yet.
+  passes, and its top was routed (0 violations), but the first ECO round
+  stops in its incremental global route on one tile at a lane pin edge
+  (GRT-0116, overflow 1 on `pin_out_data[78]`). Allowing the overflow let
+  the round route, and the route after its antenna repair then stopped on
+  the congested guides (DRT-0352), so the allowance was taken back. Rounds
+  after the first can keep their database when they find nothing to repair
+  (commits 4081a69 and c955802), which no run has reached yet.
 * The kit's antenna deck, read strictly as the platform notes advise (a
   driver that only a higher metal joins does not protect a gate), flags 576
   gates in run 11's GDS, every one within 50 um of the spine's edges, where
