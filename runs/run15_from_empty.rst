@@ -73,7 +73,9 @@ The rounds are short now, but none could stop early. Every round gave the
 same 32 far clock pins a buffer of their own, and the fanout limit then
 handed them back to leaf buffers just as far away, so the database never
 stayed as it was. Commit c955802 lets a round buffer such a pin on extracted
-wires only where its slew nears the limit. It has not run yet.
+wires only where its slew nears the limit. Run 16's first round ran with it
+and buffered no far clock pin, but stopped before its route ended, so no
+later round has run with it.
 
 Sign-off of the top
 -------------------
