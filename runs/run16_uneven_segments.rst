@@ -94,7 +94,10 @@ nets, and the next detailed route refused to start:
 
 The allowance was taken back (commit f16d8dc), since it moves the stop to
 the antenna round rather than removing it. The top of this RTL has no ECO
-database, no GDS and no sign-off. What is open is the tile itself: why the
-global router counts it full where the first route passed, and whether the
-round should keep that net's wires or route it with the lane pin edges'
-obstructions lifted. Neither was tried.
+database, no GDS and no sign-off. What is open is the tile itself. In the
+routed database the net joins the lane pin ``u_lane1/out_data[14]``, at
+(3125.3, 937.4) um, to a buffer (``place14655``) 1.4 um away, and no macro,
+obstruction or placement blockage covers the congested tile, which lies
+290 um west and 56 um north of them. The round must therefore have moved or
+added a cell on the net far from the pin; which one was not read, since the
+round's database was not written.
