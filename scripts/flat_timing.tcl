@@ -13,7 +13,15 @@ proc figure {name value} {
 }
 
 # LIBRARIES
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+# The standard cells are read from the flow's platform, as the flow and sign-off read them. The kit's own
+# copy is a later revision (0.1.4 against 0.1.3) with other delay tables: read from there, run 15's flat
+# session was about 3% slower on every stage and missed setup by 0.052 ns on a top path that sign-off
+# passed by 0.232 ns; with the platform's copy it read +0.232 ns too. The SRAM views of the two differ only
+# in how one capacitance limit is written.
+if {![info exists ::env(FLOW_HOME)]} {
+    error "flat timing: FLOW_HOME is not set, so the flow's cell library cannot be found"
+}
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
 foreach macro $srams {
     read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corner $corner].lib
 }
