@@ -127,15 +127,44 @@ if {!$converged} {
     }
 
     # NETS TO ROUTE AGAIN
-    set touched {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set touched [$net getName] $net
-            }
+    # A new, resized or moved cell has every net routed again. A cell that kept its master and place
+    # (a lane, an SRAM, or a cell whose pins were swapped) has only the nets on its changed pins routed
+    # again, old and new. In run 16 one buffer on a lane pin sent all of that lane's nets back to the
+    # router (1,118 nets in the first round), and one of them, 355 um long, found a tile full (GRT-0116).
+    proc touch_net {net} {
+        upvar touched touched
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
         }
     }
+    set touched {}
+    set pins_only 0
+    foreach inst $changed {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location connections
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+                set old_nets [dict create {*}[concat {*}$connections]]
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    set net [$iterm getNet]
+                    set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+                    set was [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+                    if {$now eq $was} continue
+                    touch_net $net
+                    if {$was ne ""} {
+                        touch_net [$block findNet $was]
+                    }
+                }
+                incr pins_only
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            touch_net [$iterm getNet]
+        }
+    }
+    puts "$to: $pins_only cells kept their master and place, with only their changed pins' nets routed again"
 
     # The route before this one stopped with violations that its last passes did not move (38 on 21 nets
     # after run 11's ECO), so the nets that they name are routed again too.
