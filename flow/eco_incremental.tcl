@@ -72,8 +72,39 @@ set test_controls [get_ports {scan_mode scan_en}]
 # The timer's own violation counts crash on fanout once case analysis has changed, so the report is counted.
 unset_case_analysis $test_controls
 sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+
+# Sign-off leaves antenna diodes out of a driver's fanout and the timer does not. In run 17 the antenna
+# repair put up to 21 diodes on 12 nets, which kept every round from converging. A pin that cannot be
+# found again counts as a violation.
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanout_report [sta::redirect_string_end]
+set fanout_lines [regexp -all -line -inline {^\S+\s+\d+\s+\d+\s.*\(VIOLATED\)$} $fanout_report]
+if {[llength $fanout_lines] != [regexp -all {\(VIOLATED\)} $fanout_report]} {
+    error "$to: fanout report lines not read:\n$fanout_report"
+}
+foreach line $fanout_lines {
+    regexp {^(\S+)\s+(\d+)\s+(\d+)} $line -> pin_name limit
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        puts "$to: fanout violation at $pin_name not found again"
+        incr electrical
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+            incr loads
+        }
+    }
+    if {$loads > $limit} {
+        incr electrical
+    }
+    puts "$to: fanout at $pin_name is $loads without antenna diodes, limit $limit"
+}
 set_case_analysis 0 $test_controls
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
@@ -82,9 +113,16 @@ set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt 12_eco_
 set report [open $build/reports/$previous_drc]
 set previous_violations [regexp -all -line {^\s*srcs:} [read $report]]
 close $report
-set converged [expr {!$buffered && $previous_violations == 0 && $electrical == 0 && $setup_slack >= $converged_setup && $hold_slack >= $converged_hold}]
-puts [format "%s: setup %.3f ns, hold %.3f ns, %d electrical and %d routing violations, %s" $to $setup_slack $hold_slack \
-    $electrical $previous_violations \
+
+# Run 17's first round left one net over the antenna rule after its three repairs.
+set previous_antennas [dict get {10_route antennas.rpt 11_eco 11_eco_antennas.rpt 12_eco_timing 12_eco_timing_antennas.rpt 13_eco_nets 13_eco_nets_antennas.rpt} $from]
+set report [open $build/reports/$previous_antennas]
+set antenna_nets [regexp -all -line {^Net:} [read $report]]
+close $report
+set converged [expr {!$buffered && $previous_violations == 0 && $antenna_nets == 0 && $electrical == 0 && \
+    $setup_slack >= $converged_setup && $hold_slack >= $converged_hold}]
+puts [format "%s: setup %.3f ns, hold %.3f ns, %d electrical, %d routing and %d antenna violations, %s" $to $setup_slack \
+    $hold_slack $electrical $previous_violations $antenna_nets \
     [expr {$converged ? "converged, database kept" : "repaired"}]]
 
 if {!$converged} {
