@@ -269,3 +269,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0 after the route
      - not read
+   * - `run 17 <run17_from_empty.rst>`_
+     - drm_lane
+     - ae12579
+     - make signoff from an empty build folder: route, ECO, GDS, sign-off (PASS, figures equal to run 16's)
+     - +0.167
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 681,420
+   * - `run 17 <run17_from_empty.rst>`_
+     - drm_top
+     - ae12579
+     - same run: route, four ECO rounds (the last converged), GDS, sign-off (PASS); flat timing passes, clock skew across the hierarchy and utilization fail
+     - +0.175
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 after each ECO route; sign-off DRC clean
+     - 694,024

@@ -25,21 +25,27 @@ drm_lane,synth_cells,35805
 drm_lane,timed_endpoints,71476
 drm_lane,wire_length_um,2.16571e+06
 drm_top,bench_frame_cycles,648
+drm_top,bench_frame_cycles_split0,675
+drm_top,bench_frame_cycles_split1,660
+drm_top,bench_frame_cycles_split2,645
+drm_top,bench_frame_cycles_split3,631
+drm_top,bench_frame_cycles_split4,663
 drm_top,bench_full_load_end_ns,147035
 drm_top,bench_full_load_start_ns,113778
 drm_top,bench_mbist_cycles,5131
 drm_top,bench_mbist_end_ns,61521
 drm_top,bench_mbist_start_ns,13752
-drm_top,cell_area_um2,679157
+drm_top,bench_uneven_frame_cycles,675
+drm_top,cell_area_um2,694024
 drm_top,core_area_um2,9.07507e+06
 drm_top,die_area_um2,9.07507e+06
-drm_top,excepted_endpoints,23236
+drm_top,excepted_endpoints,23472
 drm_top,exceptions,61
-drm_top,hold_slack_ns,0.008954
+drm_top,hold_slack_ns,0.054501
 drm_top,max_delays_ns,98.51
 drm_top,period_ns,8.51
-drm_top,power_mw,242.105
-drm_top,setup_slack_ns,0.232149
-drm_top,synth_cells,28259
-drm_top,timed_endpoints,70048
-drm_top,wire_length_um,3.63733e+06
+drm_top,power_mw,238.248
+drm_top,setup_slack_ns,0.174549
+drm_top,synth_cells,29044
+drm_top,timed_endpoints,70756
+drm_top,wire_length_um,3.7821e+06

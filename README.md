@@ -10,7 +10,7 @@ row by row to the channel decoders. Four identical hardened lanes
 (`drm_lane`) sit under the top (`drm_top`), with 18 SRAMs, full scan,
 launch-on-capture test clocking and MBIST through an IEEE 1149.1 TAP.
 
-![drm_top after the third ECO round of run 14: four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run14_drm_top.png)
+![drm_top of run 17: four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run17_drm_top.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -18,74 +18,67 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Run 15 built both levels from an empty build folder with `make -k -j3
-THREADS=12 signoff` in 3 h 17 min, with the flow at commit 97242b9 and the
-frozen RTL (54de168). The lane's sign-off gives SIGNOFF PASS in all four
-modes at both corners. The top's first sign-off failed only on two pending
-rows whose faults the run had cleared and on one recorded figure: DRC is
-clean, so the TopMetal1 strap fix holds on a routed top, and electrical
-passes after the fourth ECO round. With those rows taken out (commit 71ba453), the top's sign-off, run again on the same build with `--record`, gives SIGNOFF PASS in all four modes at both corners (30 checks). Scan shift through all
-20 chains, MBIST from the TAP, the four-state run, clock insertion and skew
-across the hierarchy, hold buffers, utilization, outline and chains pass on
-run 15's final data. Flat timing of the whole hierarchy fails by 0.052 ns
-of setup and 0.027 ns of hold (see Open).
+Run 17 built both levels from an empty build folder with `make -k -j3
+THREADS=12 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record signoff`, on the RTL of
+ae12579, with the flow of 404da6e and, from the top's third ECO round on,
+1f049d1. From the empty folder to the top's sign-off took 3 h 17 min. Both
+levels give SIGNOFF PASS in all four modes at both corners (lane 28 checks,
+top 30). Flat timing of the whole hierarchy passes. Scan shift through all
+20 chains, MBIST from the TAP, the four-state run, hold buffers, chains and
+the scan hand-off pass on run 17's final data.
 
-The RTL has changed once since the freeze, at commit ae12579, to fix the
-failing bench case `uneven_segments` (review row R28). Every split of the
-2,400-symbol frame into eight segments now clears in at most 675 cycles
-(680 allowed). Run 16 started `make signoff` from an
-empty build folder at that commit. Its lane gives SIGNOFF PASS (28 checks)
-with setup +0.167 ns and hold +0.032 ns, from a second run with `--record`
-after the first failed only on the recorded figures that the fix moves. Its
-top was routed, and its first ECO round stopped on one congested tile of
-the incremental global route (run 16's record). The top has not been
-signed off on this RTL, so on main the lane is signed off and the top is
-not. The top's figures below are from the frozen RTL.
+Two of the project's checks fail, and both are listed in
+`signoff/pending`: the clock skew across the hierarchy (0.849 ns against
+0.7 ns) and the top's utilization (56.3% against 54% within 2 points). The
+RTL fix of ae12579 added logic to the top, which raised its utilization. The
+skew comes from the top's tree under one spine tap and from the lanes'
+later clock. `make signoff` ended with errors, from the clock check and from
+two checks that were stopped when their make call began an ECO round again
+(see Open).
 
-Figures are from run 15 unless the row names another run.
+Figures are from run 17 unless the row names another run.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bench runs on RTL | 12 of 12 | 12 of 12 pass | sign-off of both levels, run 15 (RTL 54de168); `--only` bench of both levels at ae12579 |
-| frame period, 2,400 symbols, 8 segments | at most 680 cycles | 648 with equal segments; 631 to 675 over five uneven splits at ae12579 (957 on the RTL of 54de168) | bench run `workload`, which plays case `uneven_segments` from ae12579 on |
+| bench runs on RTL | 12 of 12 | 12 of 12 pass | sign-off of both levels |
+| frame period, 2,400 symbols, 8 segments | at most 680 cycles | 648 with equal segments; 631 to 675 over five uneven splits | bench run `workload`, with case `uneven_segments` |
 | MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist` |
 | 8-cycle take-to-write bound | assertion holds | holds in every run | bench (review row R23) |
-| mutants caught, all modules (top / lane draw) | 85% | 90.0% / 86.7% | `--only` bench, coverage and mutants of both levels at ae12579 |
+| mutants caught, all modules (top / lane draw) | 85% | 90.0% / 86.7% | sign-off of both levels |
 | mutants caught, control logic (top / lane draw) | 70% | 85% / 100% | same |
 | coverage, lines / branches, top | 90% / 90% | 99.93% / 99.83% | same |
 | coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | same |
-| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (29 checks) | lane sign-off, run 15; run 16 at ae12579: PASS (28 checks) |
-| lane setup / hold | 0 / 0 | +0.234 / +0.056 ns (run 16: +0.167 / +0.032 ns) | same |
-| lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.869 ns / 0.433 ns | same |
-| lane power, MBIST / full-load window | | 51.70 mW / 45.56 mW | lane sign-off and its workload run |
-| lane IR drop at the MBIST load | 0.5% of the 2% | 0.035% | lane sign-off |
-| lane utilization | 52% within 2 points | 52.5% | `check_floorplan.py --final` |
-| lane hold buffers | under 10% of cell area | 1.33% (543 cells) | `scripts/hold_buffers.py` |
-| top sign-off, four modes, both corners | SIGNOFF PASS | PASS (30 checks) at 71ba453; the first run at 97242b9 failed only on two stale pending rows and one recorded figure | top sign-off, run 15 |
-| top setup / hold | 0 / 0 | +0.232 / +0.009 ns (hold in shift at the fast corner) | same |
+| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (28 checks) | lane sign-off |
+| lane setup / hold | 0 / 0 | +0.167 / +0.032 ns | same |
+| lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.962 ns / 0.452 ns | same |
+| lane power, MBIST / full-load window | | 50.38 mW / 45.12 mW | lane sign-off and its workload run |
+| lane IR drop at the MBIST load | 0.5% of the 2% | 0.041% | lane sign-off |
+| lane utilization | 52% within 2 points | 53.1% | `check_floorplan.py --final` |
+| lane hold buffers | under 10% of cell area | 1.43% (597 cells) | `scripts/hold_buffers.py` |
+| top sign-off, four modes, both corners | SIGNOFF PASS | PASS (30 checks) | top sign-off |
+| top setup / hold | 0 / 0 | +0.175 / +0.055 ns (hold at the fast corner) | same |
 | top clocks (slew, port skew), lane abstract | clean | pass | same |
 | top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same |
-| top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags the lane edges of run 11 (see Open) | same |
+| top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags one gate at 200.56 (see Open) | same |
 | top DRC (lanes as black boxes, signed off at their level) | clean | clean | same |
 | top LVS | clean | pass | same |
-| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.73% | same |
-| top power, MBIST load | | 242.1 mW (4 x 51.7 mW lanes) | same |
-| top power, full-load window | lighter than MBIST | 42.9 mW of the top's own; with the lanes' 4 x 45.6 mW, 225 mW by hand | `make power-workload-top`, run 15 |
-| top utilization | 54% within 2 points | 55.1% | `check_floorplan.py --final` |
-| top hold buffers | under 10% of cell area | 0.59% (245 cells) | `scripts/hold_buffers.py` |
+| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.70% | same |
+| top power, MBIST load | | 238.2 mW (4 x 50.4 mW lanes) | same |
+| top power, full-load window | lighter than MBIST | 44.3 mW of the top's own; with the lanes' 4 x 45.1 mW, 224.8 mW by hand | `make power-workload-top` |
+| top utilization | 54% within 2 points | FAIL: 56.3% | `check_floorplan.py --final` |
+| top hold buffers | under 10% of cell area | 0.59% (244 cells) | `scripts/hold_buffers.py` |
 | die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004), 9.075 mm2 | `check_floorplan.py --final` |
 | channel between lane columns | at most 30 um | 29.76 um | same |
-| scan chains within 10% of the longest | 10% | 1,357 (top) to 1,399 (lane), 3.0% | `scripts/chain_check.py` |
-| scan shift through all 20 chains | every chain | pass, 1,655 shift cycles | `scripts/scan_shift_sim.py` |
+| scan chains within 10% of the longest | 10% | 1,371 (top) to 1,409 (lane), 2.7% | `scripts/chain_check.py` |
+| scan shift through all 20 chains | every chain | pass, 1,665 shift cycles | `scripts/scan_shift_sim.py` |
 | MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; faults planted on port A and port B of lane 0's frame buffer 0 reported | `scripts/mbist_sim.py` |
 | four-state simulation after reset | no unknown control output | pass (415 cycles from mid-reset) | `scripts/four_state_sim.py` |
-| flat timing of the hierarchy, both corners, four modes | 0 / 0 | FAIL: setup -0.052 ns (2 endpoints) at the slow corner, hold -0.027 ns (16) at the fast corner, -0.021 ns (2) in shift | `scripts/flat_timing.py` |
-| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.779 ns / 0.494 ns | `scripts/clock_hierarchy.py` |
-| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 224 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py` |
+| flat timing of the hierarchy, both corners, four modes | 0 / 0 | pass: setup +0.086 ns, hold +0.030 ns | `scripts/flat_timing.py` |
+| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | FAIL: 5.014 ns / 0.849 ns | `scripts/clock_hierarchy.py` |
+| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 256 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py` |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
-both levels in `runs/signoff.csv`: the lane's
-from run 16 (RTL of ae12579), the top's from run 15 (frozen RTL).
+both levels in `runs/signoff.csv`, from run 17.
 
 ## RTL freeze
 
@@ -104,54 +97,55 @@ limits as the outline.
 
 ## Open
 
-* The top has not been signed off on the RTL of ae12579. Run 16's lane
-  passes, and its top was routed (0 violations), but the first ECO round
-  stops in its incremental global route on one tile at a lane pin edge
-  (GRT-0116, overflow 1 on `pin_out_data[78]`). Allowing the overflow let
-  the round route, and the route after its antenna repair then stopped on
-  the congested guides (DRT-0352), so the allowance was taken back. Rounds
-  after the first can keep their database when they find nothing to repair
-  (commits 4081a69 and c955802), which no run has reached yet.
+* Clock skew across the hierarchy is 0.849 ns in run 17 (0.7 ns allowed),
+  from a top register at 4.165 ns to lane 0's TTI store SRAM clock at
+  5.014 ns. The top's registers under spine tap 0 alone span 4.131 to
+  4.849 ns, and the trim cannot raise that tap, since its latest register is
+  the top's latest. The first ECO round also put two delay buffers on the
+  lane branch, reading the lanes 0.13 ns earlier from their slow timing view
+  than flat timing does. The lane pins see 0.47 ns of clock slew in the ECO
+  sessions, which a single-valued clock tree path in the view leaves out;
+  that this is the cause was not checked. Taking the two buffers out would
+  cost lane-to-top paths about 0.2 ns of hold, so the fix belongs in the
+  top's tree (tap 0's spread and the lane pins' slew) and in the trim's
+  reading of the lanes.
+* The top's utilization is 56.3% in run 17 (54% within 2 points). The RTL
+  fix added 8,741 um2 of scanned logic, and the top's cell area rose from
+  679,157 to 694,024 um2. About 3,700 um2 must go. Buffers are 142,478 um2
+  of the top's cells, so area recovery among them is the likely way, and
+  the outline stays locked.
+* `make signoff` ended with errors in run 17. The checkout was moved to
+  1f049d1 during the top's second ECO round, which made the ECO script newer
+  than the first round's database. The make call of the project's checks
+  lists the final databases as inputs of the hold-buffer and floorplan
+  checks, so after the sign-off it began the first ECO round again, and the
+  round was stopped in its extraction. The signed-off databases, GDS and
+  sign-off folders were not touched. Both checks were then run by hand on
+  the final databases: hold buffers pass and the top's utilization fails.
+  A run started and finished at one commit has not been made since run 15.
 * The kit's antenna deck, read strictly as the platform notes advise (a
-  driver that only a higher metal joins does not protect a gate), flags 576
-  gates in run 11's GDS, every one within 50 um of the spine's edges, where
-  the lanes' pins are (460 of them within 25 um). The report's values for
-  them reach about 2,400 against a ratio of 200. The lane's abstract
-  carries no antenna areas, so neither check_antennas nor sign-off's
-  antenna check sees them. The top's global route stage now puts a diode
-  beside every lane input and beside every top gate that a lane output
-  drives (961 on run 15's tree). The strict deck on run 15's GDS (35
-  minutes) flags one gate, at (421.5, 1021.4) um in the spine, with a
-  cumulative ratio of 200.3 up to Metal4 against 200, which the platform
-  notes let stand (up to 220). The 576 gates of run 11 are gone. The
-  diode at that gate was not added, and the deck was not run on run 16.
-* Flat timing of run 15 fails: setup by 0.052 ns at the slow corner on two
-  endpoints, hold by 0.027 ns at the fast corner on 16 and by 0.021 ns on
-  two in shift. The setup path lies inside the top, from
-  `u_symbol_input.read_pointer[0]` through three placement buffers of
-  drive 1 and 2 to `in_count[0]`, where the top's own sign-off, with the
-  lanes as timing views, reads +0.232 ns at worst. The hold misses include
-  the `tfci_cfn` inputs. An input's budget counts from the register that
-  `at_mean_arrival` picks as the clock's mean arrival, and in the flat
-  session that mean takes in the lanes' 22,000 registers too, so port
-  paths lose about 0.13 ns there (run 13). On the internal path the flat
-  session launches 0.05 ns later and takes 0.24 ns longer from clock pin
-  to data pin, about 3% on every stage. The cause was not traced.
-* `make signoff` from an empty build folder ran to its end in run 15 in
-  3 h 17 min on twelve threads: the lane in 31 minutes to its GDS, the
-  top's route in 21 minutes and its four ECO rounds in 72. It failed on two
-  pending rows that the run itself had cleared, on one recorded figure and
-  on flat timing. With the rows taken out, the top's sign-off alone was run
-  again on the same build and passed; `make signoff` as a whole was not run
-  again, and flat timing still fails.
+  driver that only a higher metal joins does not protect a gate), flagged
+  576 gates at the lanes' pin fields in run 11's GDS, which neither
+  check_antennas nor sign-off's antenna check sees, since the lane's
+  abstract carries no antenna areas. The top's global route stage puts a
+  diode beside every lane input and beside every top gate that a lane
+  output drives. On run 17's GDS (24 minutes) the strict deck flags one
+  gate, at (3508.1, 1079) um, with a cumulative ratio of 200.56 against
+  200, which the platform notes let stand (up to 220). The diode at that
+  gate was not added.
+* Flat timing of run 15 failed because the flat session read the kit's own
+  copy of the cell library, a later revision than the flow platform's,
+  which the flow and sign-off read, with delays about 3% longer on every
+  stage. It now reads the platform's copy (commit 02b015b), and run 15's
+  netlists then pass with setup +0.232 ns, as the top's sign-off read.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
   takes a lane's power only from a lane run that says PASS, and the lane's
   workload figure comes from a run of power and IR alone. A full sign-off
   of run 10's lane at the workload load was tried: every check passed but
   `record`, which holds the run to the recorded MBIST figures (45.563 mW
   against 51.696 mW), so that run cannot stand as the lane's report at the
-  top either. The top's workload total (42.9 mW of its own in run 15,
-  225 mW with the lanes) is therefore summed by hand. It stays below the MBIST load, which is the one signed off.
+  top either. The top's workload total (44.3 mW of its own in run 17,
+  224.8 mW with the lanes) is therefore summed by hand. It stays below the MBIST load, which is the one signed off.
 * `ring_rst_n` releases the ring station's two input stages directly, so
   that they hold a packet that starts in the first cycle after the release.
   This is safe only while `ring_in_valid` is low at the release, which the
@@ -167,22 +161,22 @@ limits as the outline.
   so in shift it loads its scan input. From run 8 the station's tree is
   balanced to the core's in shift, so the exception may no longer be
   needed; that was not tried.
-* Mutant survivors without a test, in the draw of commit ae12579 (CI's
-  run of 976a558): the top's 5, 25, 91, 95 and 99 and the lane's 8, 16, 26
-  and 27. The top's 99 is the `if (start)` mutant that the draw of the
-  frozen RTL numbered 100. In this draw the check proves the top's 26
-  equivalent and catches 97, which survived the frozen RTL's draw; their
-  rows stay below for that draw. Each survivor was worked through against
-  the RTL, and none changes what the ports show under stimulus that the
-  specification allows, so none has a bench case. The reasons in the table
-  below are readings of the RTL. No proof was run of our own. Both levels'
-  draws pass without them.
+* Mutant survivors without a test, in run 17's draw (RTL of ae12579): the
+  top's 5, 25, 26, 91, 95 and 99 and the lane's 8, 16, 26 and 27. In CI's run
+  of 976a558 the check proved the top's 26 equivalent. In run 17 it proves
+  one other mutant equivalent and counts 26 as a survivor, which was not
+  traced. The top's 99 is the `if (start)` mutant that the draw of the
+  frozen RTL numbered 100, and its 97 survived only that draw. Each survivor
+  was worked through against the RTL, and none changes what the ports show
+  under stimulus that the specification allows, so none has a bench case.
+  The reasons in the table below are readings of the RTL. No proof was run
+  of our own. Both levels' draws pass without them.
 
 | draw | mutant | change | why the ports do not show it |
 |---|---|---|---|
 | top | 5 | `u_scheduler.held_tfci` is not reset | It is copied to `tfci` together with `held_valid` to `tfci_held`, and `tfci` decides a frame only while `tfci_held` is set or after D_TFCI has loaded it from the TFCI store. A frame that D_TFCI drops never uses it. `held_valid` is reset, and it is set only where `held_tfci` is written. |
 | top | 25 | `descriptor_release` is not reset | It goes on loading the lanes' `desc_release` pins while the core is in reset. Each lane holds those pins at 0 through its own reset synchronizer, which releases on the same `clk` edge as the core's, so the register is 0 when the scheduler's credit counters leave reset. |
-| top | 26 (frozen RTL's draw) | stage 1 of the ring station's reset synchronizer stuck at 1 | The station logic leaves reset one `ring_clk` edge early. Its two input stages take `ring_rst_n` directly and are empty at the release, so that extra edge always finds the second stage empty. The core-up and acknowledge synchronizers, which also settle one cycle early, are read only once a request's eighth byte has arrived, well after both have settled. |
+| top | 26 | stage 1 of the ring station's reset synchronizer stuck at 1 | The station logic leaves reset one `ring_clk` edge early. Its two input stages take `ring_rst_n` directly and are empty at the release, so that extra edge always finds the second stage empty. The core-up and acknowledge synchronizers, which also settle one cycle early, are read only once a request's eighth byte has arrived, well after both have settled. |
 | top | 91 | lane 3's `divided` stuck at 0 where the flag holds | A divided segment that waits at the head of the segment queue loses the flag and divides again, with the same result, for four cycles. Only its load into the dematcher is delayed, by at most four cycles a segment, which moves timing and not values. |
 | top | 95 | match of `READ_SETUP_3` inverted in the logic of the deinterleaver's `channel` | `channel` is then cleared in READ_IDLE, READ_SETUP_1 and READ_SETUP_2 and held in READ_SETUP_3, where the design clears it. It is read only in READ_COLUMNS, which it enters at 0 either way. |
 | top | 97 (frozen RTL's draw) | `stream` stuck at 1 in `if (!stream)` of the calculator, in the logic of `eplus2` | The parity-2 e_plus takes the first stream's value. A turbo-punctured segment overwrites it in its second pass, and the lane reads the parity-2 accumulator only in mode 3, so for every other segment the field is not used. |
