@@ -178,6 +178,15 @@ The kit's antenna deck, read strictly as in run 15, ran on this top's GDS
 ratio of 200.56 against 200 up to Metal3 and above, which the platform notes
 let stand up to 220.
 
+The ring station's shift hold exception
+---------------------------------------
+
+Sign-off's slack check was run on this top with the exception taken out of
+``constraints/drm_top/shift.sdc``, in a folder of its own. Hold in shift then
+fails at every corner, at worst by 0.165 ns on 44 endpoints at the fast
+corner, from ``u_ring_station.access_wdata[25]`` to ``reg_wdata[25]``. The
+exception stays.
+
 What went wrong in the run
 --------------------------
 

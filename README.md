@@ -158,9 +158,10 @@ limits as the outline.
   path inside `scan_clk`. `scripts/chain_check.py` now proves its premise on
   the final netlist: each of the registers that the exception names is a
   scan cell whose scan enable comes from `scan_en` through buffers alone,
-  so in shift it loads its scan input. From run 8 the station's tree is
-  balanced to the core's in shift, so the exception may no longer be
-  needed; that was not tried.
+  so in shift it loads its scan input. Without the exception, sign-off's
+  timing of run 17's top misses hold in shift by up to 0.165 ns on 44
+  endpoints at the fast corner (`access_wdata` to `reg_wdata`), so it
+  stays.
 * Mutant survivors without a test, in run 17's draw (RTL of ae12579): the
   top's 5, 25, 26, 91, 95 and 99 and the lane's 8, 16, 26 and 27. In CI's run
   of 976a558 the check proved the top's 26 equivalent. In run 17 it proves
