@@ -160,9 +160,10 @@ because its latest register is the top's latest. The first round's trim put
 two delay buffers on the lane branch, reading the lane's registers at 4.426
 to 4.884 ns from its slow timing view, while the flat session reads 4.556 to
 5.008 ns for lane 0. The ECO sessions report 0.47 ns of slew at
-``u_lane0/clk``, and the view's clock tree paths are single values, so a
-slow edge at the lane pin likely accounts for the 0.13 ns. This was not
-checked. Without the two trim buffers the lanes would end near 4.8 ns, but
+``u_lane0/clk``, and in the flat session lane 0's root clock buffers see
+0.51 to 0.58 ns (late, slow corner). The view's clock tree paths are single
+values, so a slow edge at the lane pin likely accounts for much of the
+0.13 ns. How much was not measured. Without the two trim buffers the lanes would end near 4.8 ns, but
 the hold of lane-to-top paths would then lose about 0.2 ns.
 
 The top's utilization is 56.3%, against 54% within 2 points. The RTL fix

@@ -103,9 +103,10 @@ limits as the outline.
   4.849 ns, and the trim cannot raise that tap, since its latest register is
   the top's latest. The first ECO round also put two delay buffers on the
   lane branch, reading the lanes 0.13 ns earlier from their slow timing view
-  than flat timing does. The lane pins see 0.47 ns of clock slew in the ECO
-  sessions, which a single-valued clock tree path in the view leaves out;
-  that this is the cause was not checked. Taking the two buffers out would
+  than flat timing does. The lanes' root clock buffers see about 0.5 ns of
+  slew (0.51 to 0.58 ns in lane 0, flat), which a single-valued clock tree
+  path in the view leaves out; how much of the 0.13 ns it accounts for was
+  not measured. Taking the two buffers out would
   cost lane-to-top paths about 0.2 ns of hold, so the fix belongs in the
   top's tree (tap 0's spread and the lane pins' slew) and in the trim's
   reading of the lanes.
