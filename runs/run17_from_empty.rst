@@ -169,7 +169,11 @@ the hold of lane-to-top paths would then lose about 0.2 ns.
 The top's utilization is 56.3%, against 54% within 2 points. The RTL fix
 added 8,741 um2 of scanned logic, and the cell area rose by 14,867 um2 in
 all. Buffers are 142,478 um2 of the top's 694,024 um2 and antenna diodes
-6,020 um2. Bringing the top to 56.0% needs about 3,700 um2 less.
+6,020 um2. Bringing the top to 56.0% needs about 3,700 um2 less. The largest
+share of the buffers comes from the placement stage's repair (4,605
+``place*`` buffers, 36,486 um2, 3,666 of them of drive 1), then the
+wire buffers (337, 7,577 um2) and the fanout buffers (918, 6,662 um2). The
+ECO's weak-driver buffers take 2,618 um2.
 
 Antennas read strictly
 ----------------------
