@@ -48,8 +48,11 @@ global_connect
 
 # LANE BRANCH
 # The lane pins hang on the trunk ahead of its last buffers, through a driver of their own beside the
-# pin fields.
-set lane_driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] clock_lane_driver]
+# pin fields, and each pin has a buffer of its own on the spine beside it. With one driver on the four
+# pins and their wires, the pins saw 0.46 to 0.58 ns of slew, which the lanes' timing views leave out
+# (run 17).
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set lane_driver [odb::dbInst_create $block $trunk_master clock_lane_driver]
 lassign [$::trunk_last_buffer getLocation] x y
 $lane_driver setLocation $x [expr {$y + [ord::microns_to_dbu 7.56]}]
 $lane_driver setPlacementStatus PLACED
@@ -57,8 +60,23 @@ set lane_net [odb::dbNet_create $block clock_lane_net]
 $lane_net setSigType CLOCK
 [$lane_driver findITerm A] connect $::trunk_last_input
 [$lane_driver findITerm X] connect $lane_net
+set die_area [$block getDieArea]
+set die_middle [expr {([$die_area yMin] + [$die_area yMax]) / 2}]
+set spine_step [ord::microns_to_dbu 5.0]
 foreach iterm $::lane_clock_pins {
-    $iterm connect $lane_net
+    set lane_name [[$iterm getInst] getName]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_y [expr {$pin_y < $die_middle ? $pin_y + $spine_step : $pin_y - $spine_step}]
+    set pin_buffer [odb::dbInst_create $block $trunk_master clock_pin_$lane_name]
+    $pin_buffer setLocation $pin_x $pin_y
+    $pin_buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block clock_pin_net_$lane_name]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $lane_net
+    [$pin_buffer findITerm X] connect $pin_net
+    $iterm connect $pin_net
 }
 global_connect
 

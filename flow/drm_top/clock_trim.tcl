@@ -82,7 +82,7 @@ foreach line [split [read $view] "\n"] {
 }
 close $view
 set lane_driver [$block findInst clock_lane_driver]
-set lane_pin [lindex [get_pins u_lane*/clk] 0]
+set lane_pins [get_pins u_lane*/clk]
 
 # SPINE TAPS
 set branches [dict create]
@@ -101,8 +101,8 @@ set latest [lindex [arrivals $top_sinks] end]
 # Earliest and latest arrival below a branch; the lane branch counts the lane's own paths.
 proc branch_window {branch} {
     if {$branch eq $::lane_driver} {
-        set pin_arrival [mean_arrival $::lane_pin]
-        return [list [expr {$pin_arrival + [dict get $::paths min]}] [expr {$pin_arrival + [dict get $::paths max]}]]
+        set pin_arrivals [arrivals $::lane_pins]
+        return [list [expr {[lindex $pin_arrivals 0] + [dict get $::paths min]}] [expr {[lindex $pin_arrivals end] + [dict get $::paths max]}]]
     }
     set times [arrivals [dict get $::branches $branch]]
     return [list [lindex $times 0] [lindex $times end]]

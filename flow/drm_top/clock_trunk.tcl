@@ -8,6 +8,39 @@ set buffer_master [[ord::get_db] findMaster $clock_trunk_buffer]
 set lane [[ord::get_db] findMaster $lane_master]
 set lane_width [ord::dbu_to_microns [$lane getWidth]]
 set die [$block getDieArea]
+
+# CLOCK GATES
+# Placement leaves a gate beside its enable logic, and the tree builder roots the gated branch at the
+# centre of its registers. In run 17 the TFCI store's entry gates, the weakest gate cell of the kit,
+# drove up to 590 um to that root. Global route then buffered those wires, and the branches came up to
+# 0.53 ns earlier than the tree had balanced them. Each gate moves to the centre of the registers that it
+# clocks, and its enable takes the long wire instead.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_slgcp} [[$inst getMaster] getName]]} continue
+    set anchored 0
+    foreach {pattern x y} $anchored_cells {
+        if {[string match $pattern [$inst getName]]} {
+            set anchored 1
+        }
+    }
+    if {$anchored} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved_gates
+}
+puts "clock_trunk: $moved_gates clock gates moved to their registers"
+
 set trunk_x [expr {$west_column / 2}]
 set trunk_y [expr {[ord::dbu_to_microns [$die yMax]] / 2}]
 set trunk_end [expr {$west_column + $lane_width + $lane_channel / 2}]

@@ -57,7 +57,11 @@ set clock_cluster_diameter 60
 set clock_macro_diameter 100
 set clock_layers Metal4-Metal5
 set clock_buffer_distance 200
-set clock_tree_options {}
+# The tree builder made every buffer of run 17's tree a sg13g2_buf_16, 1,448 of them and 65,700 um2 of the
+# top's 694,000. A leaf drives at most eight registers within 60 um, so leaves take sg13g2_buf_4 and the
+# levels above sg13g2_buf_8. The tree's non-default rules are left off, because with them global route
+# stopped on a gated branch's root net in its incremental repair (GRT-0183).
+set clock_tree_options {-sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 -apply_ndr none}
 set clock_trunk_buffer sg13g2_buf_16
 # Stops 350 um apart made 12 trunk stages and 1.9 ns from the mux to the spine's middle, two of them on
 # legs of about 30 um where the path turns and where it ends (run 8). Six stops spread evenly over the
