@@ -129,8 +129,16 @@ $(TOP)/13_eco_nets.odb: $(TOP)/12_eco_timing.odb $(TOP)/reports/12_eco_timing.sp
 $(TOP)/14_eco_electrical.odb: $(TOP)/13_eco_nets.odb $(TOP)/reports/13_eco_nets.spef $(TOP_ECO)
 	$(call run_stage,drm_top,flow/eco_incremental.tcl,14_eco_electrical,ECO_FROM=13_eco_nets ECO_TO=14_eco_electrical)
 
+# A fifth round repairs hold in shift, where run 18's sign-off found a miss at an input port, and a
+# sixth checks the functional mode again after it.
+$(TOP)/15_eco_shift.odb: $(TOP)/14_eco_electrical.odb $(TOP)/reports/14_eco_electrical.spef $(TOP_ECO) constraints/drm_top/shift.sdc
+	$(call run_stage,drm_top,flow/eco_incremental.tcl,15_eco_shift,ECO_FROM=14_eco_electrical ECO_TO=15_eco_shift ECO_MODE=shift)
+
+$(TOP)/16_eco_check.odb: $(TOP)/15_eco_shift.odb $(TOP)/reports/15_eco_shift.spef $(TOP_ECO)
+	$(call run_stage,drm_top,flow/eco_incremental.tcl,16_eco_check,ECO_FROM=15_eco_shift ECO_TO=16_eco_check)
+
 LANE_FINAL_STAGE ?= 11_eco
-TOP_FINAL_STAGE ?= 14_eco_electrical
+TOP_FINAL_STAGE ?= 16_eco_check
 $(LANE)/final.def: $(LANE)/$(LANE_FINAL_STAGE).odb flow/write_def.tcl
 	$(call run_stage,drm_lane,flow/write_def.tcl,write_def,FINAL_STAGE=$(LANE_FINAL_STAGE))
 

@@ -832,7 +832,11 @@ Timing budgets
   after the tree, whose delay buffers make them
   lead the top's registers by the lane's insertion as its timing view gives
   it. The tree builder does not credit that insertion, so lane pins left in
-  its tree were delayed to the top's registers.
+  its tree were delayed to the top's registers. Each lane pin has a buffer
+  of its own beside it, because the view is timed at a sharp clock edge.
+* The top's clock gates are placed at the centre of the registers that they
+  clock, so that the weak gate cell drives a short wire, and the gated
+  branches arrive where the tree builder balanced them.
 * SRAM clock-to-output is 6.4 to 6.7 ns at the slow corner, about 7.0 ns
   with the 5% derate, leaving about 1.2 ns. Every SRAM output goes straight
   into a flop, and nothing else reads the raw output.

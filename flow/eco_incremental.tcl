@@ -3,7 +3,13 @@ set ::clock_tree_built 1
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 read_db $build/$from.odb
-read_sdc constraints/$level/func.sdc
+
+# MODE
+# The rounds repair in the functional mode. Run 18's sign-off found one hold miss in shift alone, at an
+# input port whose reference register is the mean arrival of scan_clk, so a later round repairs in shift.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set test_values [dict get {func {0 0} shift {1 1}} $mode]
+read_sdc constraints/$level/$mode.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -44,22 +50,26 @@ set before [placement_signature]
 
 # CLOCK AND PIN BUFFERS
 # Each round names its new cells apart.
-set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing 13_eco_nets eco_nets 14_eco_electrical eco_electrical} $to]
-if {[file exists flow/$level/clock_trim.tcl]} {
-    source flow/$level/clock_trim.tcl
+set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing 13_eco_nets eco_nets 14_eco_electrical eco_electrical \
+    15_eco_shift eco_shift 16_eco_check eco_check} $to]
+# The trim reads the core clock, which reaches the top's registers in the functional mode alone.
+if {$mode eq "func"} {
+    if {[file exists flow/$level/clock_trim.tcl]} {
+        source flow/$level/clock_trim.tcl
+    }
+    source flow/pin_buffers.tcl
+    # Each round of run 15 buffered the same 32 far clock pins, and the fanout limit handed them back to
+    # leaf buffers just as far away, so no round could keep its database. On the extracted wires only a
+    # pin whose slow-corner slew nears sign-off's 0.15 ns (typical corner) gets a buffer.
+    set eco_clock_slew 0.12
+    buffer_far_clock_pins $name_prefix $eco_clock_buffer $eco_clock_reach $eco_clock_slew
+    limit_clock_fanout $name_prefix $clock_fanout_limit
+    buffer_sram_inputs $name_prefix $eco_sram_buffer
+    buffer_sram_outputs $name_prefix $eco_sram_buffer $eco_sram_output_reach
+    buffer_bare_inputs $name_prefix $eco_port_buffer
+    buffer_weak_drivers $name_prefix $eco_weak_buffer $eco_weak_slew $eco_weak_slack
+    global_connect
 }
-source flow/pin_buffers.tcl
-# Each round of run 15 buffered the same 32 far clock pins, and the fanout limit handed them back to
-# leaf buffers just as far away, so no round could keep its database. On the extracted wires only a pin
-# whose slow-corner slew nears sign-off's 0.15 ns (typical corner) gets a buffer.
-set eco_clock_slew 0.12
-buffer_far_clock_pins $name_prefix $eco_clock_buffer $eco_clock_reach $eco_clock_slew
-limit_clock_fanout $name_prefix $clock_fanout_limit
-buffer_sram_inputs $name_prefix $eco_sram_buffer
-buffer_sram_outputs $name_prefix $eco_sram_buffer $eco_sram_output_reach
-buffer_bare_inputs $name_prefix $eco_port_buffer
-buffer_weak_drivers $name_prefix $eco_weak_buffer $eco_weak_slew $eco_weak_slack
-global_connect
 
 # CONVERGED ROUNDS
 # A round that finds timing met with margin and no slew, capacitance or fanout over its limit, with the
@@ -105,17 +115,21 @@ foreach line $fanout_lines {
     }
     puts "$to: fanout at $pin_name is $loads without antenna diodes, limit $limit"
 }
-set_case_analysis 0 $test_controls
+foreach name {scan_mode scan_en} value $test_values {
+    set_case_analysis $value [get_ports $name]
+}
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set buffered [expr {[placement_signature] ne $before}]
-set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt 12_eco_timing 12_eco_timing_drc.rpt 13_eco_nets 13_eco_nets_drc.rpt} $from]
+set previous_drc [dict get {10_route route_drc.rpt 11_eco 11_eco_drc.rpt 12_eco_timing 12_eco_timing_drc.rpt 13_eco_nets 13_eco_nets_drc.rpt \
+    14_eco_electrical 14_eco_electrical_drc.rpt 15_eco_shift 15_eco_shift_drc.rpt} $from]
 set report [open $build/reports/$previous_drc]
 set previous_violations [regexp -all -line {^\s*srcs:} [read $report]]
 close $report
 
 # Run 17's first round left one net over the antenna rule after its three repairs.
-set previous_antennas [dict get {10_route antennas.rpt 11_eco 11_eco_antennas.rpt 12_eco_timing 12_eco_timing_antennas.rpt 13_eco_nets 13_eco_nets_antennas.rpt} $from]
+set previous_antennas [dict get {10_route antennas.rpt 11_eco 11_eco_antennas.rpt 12_eco_timing 12_eco_timing_antennas.rpt \
+    13_eco_nets 13_eco_nets_antennas.rpt 14_eco_electrical 14_eco_electrical_antennas.rpt 15_eco_shift 15_eco_shift_antennas.rpt} $from]
 set report [open $build/reports/$previous_antennas]
 set antenna_nets [regexp -all -line {^Net:} [read $report]]
 close $report
@@ -139,7 +153,9 @@ if {!$converged} {
     # the far lane pins (2.51 allowed). They are left free for this repair alone.
     unset_case_analysis $test_controls
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    set_case_analysis 0 $test_controls
+    foreach name {scan_mode scan_en} value $test_values {
+        set_case_analysis $value [get_ports $name]
+    }
     repair_timing -setup -setup_margin $eco_setup_margin
     unset_dont_use {sg13g2_dlygate*}
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

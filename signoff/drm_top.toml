@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 build = "build"
-stage = "14_eco_electrical"
+stage = "16_eco_check"
 power_run = "test=mbist"
 power_from = "mbist_start_ns"
 power_to = "mbist_end_ns"
