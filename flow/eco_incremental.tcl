@@ -9,9 +9,7 @@ read_db $build/$from.odb
 # input port whose reference register is the mean arrival of scan_clk, so a later round repairs in shift.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set test_values [dict get {func {0 0} shift {1 1}} $mode]
-read_sdc constraints/$level/$mode.sdc
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -20,6 +18,13 @@ file mkdir $build/reports
 # The extraction comes from a session of its own (flow/extract.tcl). A session that extracts leaves
 # the wires in an order that the detailed router cannot read (DRT-1010, run 11).
 read_extracted_parasitics $build/reports/$from.spef $build/reports/$to
+
+# CONSTRAINTS
+# The port budgets refer to the register nearest the mean clock arrival, which the constraints pick as
+# they are read, so they follow the parasitics. With the constraints read first, run 18's rounds picked a register
+# in shift 0.07 ns later than sign-off's, and saw +0.068 ns of hold at dec_ready where sign-off read -0.002.
+read_sdc constraints/$level/$mode.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
