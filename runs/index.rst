@@ -289,3 +289,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0 after each ECO route; sign-off DRC clean
      - 694,024
+   * - `run 18 <run18_top_clock_gates.rst>`_
+     - drm_lane
+     - ae12579
+     - make signoff from an empty build folder at 55939a0: as in run 17 (PASS)
+     - +0.167
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 681,420
+   * - `run 18 <run18_top_clock_gates.rst>`_
+     - drm_top
+     - ae12579
+     - same run, clock gates at their registers, lane pin buffers, smaller tree buffers: four ECO rounds (the third converged), GDS, sign-off FAIL on one shift hold path (-0.002 ns); skew across the hierarchy 0.542 ns, utilization 54.8%, every project check passes
+     - +0.367
+     - 0.00
+     - -0.002 (shift, fast)
+     - 0
+     - 0 after each ECO route; sign-off DRC clean
+     - 675,835

@@ -10,7 +10,7 @@ row by row to the channel decoders. Four identical hardened lanes
 (`drm_lane`) sit under the top (`drm_top`), with 18 SRAMs, full scan,
 launch-on-capture test clocking and MBIST through an IEEE 1149.1 TAP.
 
-![drm_top of run 17: four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run17_drm_top.png)
+![drm_top of run 18: four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run18_drm_top.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -18,25 +18,23 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Run 17 built both levels from an empty build folder with `make -k -j3
-THREADS=12 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record signoff`, on the RTL of
-ae12579, with the flow of 404da6e and, from the top's third ECO round on,
-1f049d1. From the empty folder to the top's sign-off took 3 h 17 min. Both
-levels give SIGNOFF PASS in all four modes at both corners (lane 28 checks,
-top 30). Flat timing of the whole hierarchy passes. Scan shift through all
-20 chains, MBIST from the TAP, the four-state run, hold buffers, chains and
-the scan hand-off pass on run 17's final data.
+Run 18 built both levels from an empty build folder with `make -k -j3
+THREADS=12 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record signoff` at commit
+55939a0, on the RTL of ae12579, in 2 h 19 min. The lane gives SIGNOFF PASS
+in all four modes at both corners (28 checks). The top gives SIGNOFF FAIL
+on one check: hold in shift at the fast corner misses by 0.002 ns on one
+endpoint (`dec_ready` to `u_merger.dec_valid`). Its 29 other checks pass.
+Every project check passes on run 18's final data, among them flat timing
+of the whole hierarchy, the clock skew across the hierarchy (0.542 ns) and
+the top's utilization (54.8%), which failed in run 17.
 
-Two of the project's checks fail, and both are listed in
-`signoff/pending`: the clock skew across the hierarchy (0.849 ns against
-0.7 ns) and the top's utilization (56.3% against 54% within 2 points). The
-RTL fix of ae12579 added logic to the top, which raised its utilization. The
-skew comes from the top's tree under one spine tap and from the lanes'
-later clock. `make signoff` ended with errors, from the clock check and from
-two checks that were stopped when their make call began an ECO round again
-(see Open).
+The shift hold miss comes from the top's ECO rounds, which timed the
+functional mode alone and picked the port budgets' reference register
+before reading the extracted wires. Commits 5cef9fc and cdcf2c1 add a round
+in shift and read the constraints after the parasitics. No complete run
+of those commits is on record yet (see Open).
 
-Figures are from run 17 unless the row names another run.
+Figures are from run 18 unless the row names another run.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -55,26 +53,26 @@ Figures are from run 17 unless the row names another run.
 | lane IR drop at the MBIST load | 0.5% of the 2% | 0.041% | lane sign-off |
 | lane utilization | 52% within 2 points | 53.1% | `check_floorplan.py --final` |
 | lane hold buffers | under 10% of cell area | 1.43% (597 cells) | `scripts/hold_buffers.py` |
-| top sign-off, four modes, both corners | SIGNOFF PASS | PASS (30 checks) | top sign-off |
-| top setup / hold | 0 / 0 | +0.175 / +0.055 ns (hold at the fast corner) | same |
+| top sign-off, four modes, both corners | SIGNOFF PASS | FAIL: 29 checks pass, slack fails on one hold path in shift | top sign-off |
+| top setup / hold | 0 / 0 | +0.367 / FAIL: -0.002 ns (hold in shift at the fast corner, one endpoint; +0.011 ns in the other modes) | same |
 | top clocks (slew, port skew), lane abstract | clean | pass | same |
 | top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same |
 | top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags one gate at 200.56 (see Open) | same |
 | top DRC (lanes as black boxes, signed off at their level) | clean | clean | same |
 | top LVS | clean | pass | same |
-| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.70% | same |
-| top power, MBIST load | | 238.2 mW (4 x 50.4 mW lanes) | same |
-| top power, full-load window | lighter than MBIST | 44.3 mW of the top's own; with the lanes' 4 x 45.1 mW, 224.8 mW by hand | `make power-workload-top` |
-| top utilization | 54% within 2 points | FAIL: 56.3% | `check_floorplan.py --final` |
-| top hold buffers | under 10% of cell area | 0.59% (244 cells) | `scripts/hold_buffers.py` |
+| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.69% | same |
+| top power, MBIST load | | 232.4 mW (4 x 50.4 mW lanes) | same |
+| top power, full-load window | lighter than MBIST | 38.3 mW of the top's own; with the lanes' 4 x 45.1 mW, 218.8 mW by hand | `make power-workload-top` |
+| top utilization | 54% within 2 points | 54.8% | `check_floorplan.py --final` |
+| top hold buffers | under 10% of cell area | 0.58% (234 cells) | `scripts/hold_buffers.py` |
 | die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004), 9.075 mm2 | `check_floorplan.py --final` |
 | channel between lane columns | at most 30 um | 29.76 um | same |
 | scan chains within 10% of the longest | 10% | 1,371 (top) to 1,409 (lane), 2.7% | `scripts/chain_check.py` |
 | scan shift through all 20 chains | every chain | pass, 1,665 shift cycles | `scripts/scan_shift_sim.py` |
 | MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; faults planted on port A and port B of lane 0's frame buffer 0 reported | `scripts/mbist_sim.py` |
 | four-state simulation after reset | no unknown control output | pass (415 cycles from mid-reset) | `scripts/four_state_sim.py` |
-| flat timing of the hierarchy, both corners, four modes | 0 / 0 | pass: setup +0.086 ns, hold +0.030 ns | `scripts/flat_timing.py` |
-| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | FAIL: 5.014 ns / 0.849 ns | `scripts/clock_hierarchy.py` |
+| flat timing of the hierarchy, both corners, four modes | 0 / 0 | pass: setup +0.167 ns, hold +0.036 ns | `scripts/flat_timing.py` |
+| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.878 ns / 0.542 ns | `scripts/clock_hierarchy.py` |
 | chains, lockup latches, scan hand-off on the final netlists | as required | pass, 256 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py` |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
@@ -97,33 +95,19 @@ limits as the outline.
 
 ## Open
 
-* Clock skew across the hierarchy is 0.849 ns in run 17 (0.7 ns allowed),
-  from a top register at 4.165 ns to lane 0's TTI store SRAM clock at
-  5.014 ns. The top's registers under spine tap 0 alone span 4.131 to
-  4.849 ns, and the trim cannot raise that tap, since its latest register is
-  the top's latest. The first ECO round also put two delay buffers on the
-  lane branch, reading the lanes 0.13 ns earlier from their slow timing view
-  than flat timing does. The lanes' root clock buffers see about 0.5 ns of
-  slew (0.51 to 0.58 ns in lane 0, flat), which a single-valued clock tree
-  path in the view leaves out; how much of the 0.13 ns it accounts for was
-  not measured. Taking the two buffers out would
-  cost lane-to-top paths about 0.2 ns of hold, so the fix belongs in the
-  top's tree (tap 0's spread and the lane pins' slew) and in the trim's
-  reading of the lanes.
-* The top's utilization is 56.3% in run 17 (54% within 2 points). The RTL
-  fix added 8,741 um2 of scanned logic, and the top's cell area rose from
-  679,157 to 694,024 um2. About 3,700 um2 must go. Buffers are 142,478 um2
-  of the top's cells, so area recovery among them is the likely way, and
-  the outline stays locked.
-* `make signoff` ended with errors in run 17. The checkout was moved to
-  1f049d1 during the top's second ECO round, which made the ECO script newer
-  than the first round's database. The make call of the project's checks
-  lists the final databases as inputs of the hold-buffer and floorplan
-  checks, so after the sign-off it began the first ECO round again, and the
-  round was stopped in its extraction. The signed-off databases, GDS and
-  sign-off folders were not touched. Both checks were then run by hand on
-  the final databases: hold buffers pass and the top's utilization fails.
-  A run started and finished at one commit has not been made since run 15.
+* The top's sign-off of run 18 fails on hold in shift at the fast corner,
+  by 0.002 ns on one endpoint, `dec_ready` to `u_merger.dec_valid`. In shift
+  the input delay of the functional ports refers to the `scan_clk` register
+  nearest the mean arrival, which the constraints pick as they are read.
+  The top's ECO rounds read the constraints before the extracted wires, so
+  they picked a register 0.07 ns later than sign-off's, and they timed the
+  functional mode alone. Commit 5cef9fc adds a fifth ECO round that repairs
+  in shift and a sixth that checks the functional mode after it, and commit
+  cdcf2c1 reads the constraints after the parasitics. On run 18's final
+  database the shift round reads the miss (-0.004 ns with both corners
+  loaded) and repairs it. A full run of these commits is not on record.
+* `make signoff` of run 18 started and ended at one commit, from an empty
+  build folder, and ended with an error from the top's sign-off alone.
 * The kit's antenna deck, read strictly as the platform notes advise (a
   driver that only a higher metal joins does not protect a gate), flagged
   576 gates at the lanes' pin fields in run 11's GDS, which neither
@@ -134,19 +118,15 @@ limits as the outline.
   gate, at (3508.1, 1079) um, with a cumulative ratio of 200.56 against
   200, which the platform notes let stand (up to 220). The diode at that
   gate was not added.
-* Flat timing of run 15 failed because the flat session read the kit's own
-  copy of the cell library, a later revision than the flow platform's,
-  which the flow and sign-off read, with delays about 3% longer on every
-  stage. It now reads the platform's copy (commit 02b015b), and run 15's
-  netlists then pass with setup +0.232 ns, as the top's sign-off read.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
   takes a lane's power only from a lane run that says PASS, and the lane's
   workload figure comes from a run of power and IR alone. A full sign-off
   of run 10's lane at the workload load was tried: every check passed but
   `record`, which holds the run to the recorded MBIST figures (45.563 mW
   against 51.696 mW), so that run cannot stand as the lane's report at the
-  top either. The top's workload total (44.3 mW of its own in run 17,
-  224.8 mW with the lanes) is therefore summed by hand. It stays below the MBIST load, which is the one signed off.
+  top either. The top's workload total (38.3 mW of its own in run 18,
+  218.8 mW with the lanes) is therefore summed by hand. It stays below the
+  MBIST load, which is the one signed off.
 * `ring_rst_n` releases the ring station's two input stages directly, so
   that they hold a packet that starts in the first cycle after the release.
   This is safe only while `ring_in_valid` is low at the release, which the
@@ -163,11 +143,11 @@ limits as the outline.
   timing of run 17's top misses hold in shift by up to 0.165 ns on 44
   endpoints at the fast corner (`access_wdata` to `reg_wdata`), so it
   stays.
-* Mutant survivors without a test, in run 17's draw (RTL of ae12579): the
-  top's 5, 25, 26, 91, 95 and 99 and the lane's 8, 16, 26 and 27. In CI's run
-  of 976a558 the check proved the top's 26 equivalent. In run 17 it proves
-  one other mutant equivalent and counts 26 as a survivor, which was not
-  traced. The top's 99 is the `if (start)` mutant that the draw of the
+* Mutant survivors without a test, in the draw of runs 17 and 18 (RTL of
+  ae12579): the top's 5, 25, 26, 91, 95 and 99 and the lane's 8, 16, 26 and
+  27. In CI's run of 976a558 the check proved the top's 26 equivalent. In
+  runs 17 and 18 it proves two other mutants equivalent and counts 26 as a
+  survivor, which was not traced. The top's 99 is the `if (start)` mutant that the draw of the
   frozen RTL numbered 100, and its 97 survived only that draw. Each survivor
   was worked through against the RTL, and none changes what the ports show
   under stimulus that the specification allows, so none has a bench case.
