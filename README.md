@@ -57,7 +57,7 @@ Figures are from run 18 unless the row names another run.
 | top setup / hold | 0 / 0 | +0.367 / FAIL: -0.002 ns (hold in shift at the fast corner, one endpoint; +0.011 ns in the other modes) | same |
 | top clocks (slew, port skew), lane abstract | clean | pass | same |
 | top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same |
-| top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags one gate at 200.56 (see Open) | same |
+| top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags one gate at 200.29 (see Open) | same |
 | top DRC (lanes as black boxes, signed off at their level) | clean | clean | same |
 | top LVS | clean | pass | same |
 | top IR drop from the five north taps per rail | 1.1% of the 2% | 0.69% | same |
@@ -114,10 +114,10 @@ limits as the outline.
   check_antennas nor sign-off's antenna check sees, since the lane's
   abstract carries no antenna areas. The top's global route stage puts a
   diode beside every lane input and beside every top gate that a lane
-  output drives. On run 17's GDS (24 minutes) the strict deck flags one
-  gate, at (3508.1, 1079) um, with a cumulative ratio of 200.56 against
-  200, which the platform notes let stand (up to 220). The diode at that
-  gate was not added.
+  output drives. On run 18's GDS (36 minutes) the strict deck flags one
+  gate, at (3262.5, 938.1) um, with a cumulative ratio of 200.29 against
+  200 (run 17: one gate at 200.56), which the platform notes let stand (up
+  to 220). No diode was added at that gate.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
   takes a lane's power only from a lane run that says PASS, and the lane's
   workload figure comes from a run of power and IR alone. A full sign-off
