@@ -102,7 +102,9 @@ The top's four ECO rounds took 32 minutes (the first at +0.081 / -0.004 ns,
 converged). Flat timing passes in every mode at both corners (setup
 +0.167 ns, hold +0.036 ns). Scan shift through all 20 chains, MBIST from
 the TAP, the four-state run, hold buffers (lane 1.43%, top 0.58%), chains
-and the scan hand-off pass, and every bad input fails.
+and the scan hand-off pass, and every bad input fails. The strict reading
+of the kit's antenna deck on the top's GDS (36 minutes) flags one gate, at
+(3262.5, 938.1) um, with a cumulative ratio of 200.29 against 200.
 
 .. code-block:: text
 
