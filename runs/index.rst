@@ -309,3 +309,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0 after each ECO route; sign-off DRC clean
      - 675,835
+   * - `run 19 <run19_from_empty.rst>`_
+     - drm_lane
+     - ae12579
+     - make signoff from an empty build folder at cdcf2c1: as in run 17 (PASS)
+     - +0.167
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 681,420
+   * - `run 19 <run19_from_empty.rst>`_
+     - drm_top
+     - ae12579
+     - same run: six ECO rounds (the third to sixth converged), GDS, sign-off (PASS); every project check passes, make signoff ends without an error
+     - +0.223
+     - 0.00
+     - +0.054 (fast)
+     - 0
+     - 0 after each ECO route; sign-off DRC clean
+     - 675,806

@@ -10,7 +10,7 @@ row by row to the channel decoders. Four identical hardened lanes
 (`drm_lane`) sit under the top (`drm_top`), with 18 SRAMs, full scan,
 launch-on-capture test clocking and MBIST through an IEEE 1149.1 TAP.
 
-![drm_top of run 18: four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run18_drm_top.png)
+![drm_top of run 19: four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run19_drm_top.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -18,23 +18,23 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Run 18 built both levels from an empty build folder with `make -k -j3
+Run 19 built both levels from an empty build folder with `make -k -j3
 THREADS=12 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record signoff` at commit
-55939a0, on the RTL of ae12579, in 2 h 19 min. The lane gives SIGNOFF PASS
-in all four modes at both corners (28 checks). The top gives SIGNOFF FAIL
-on one check: hold in shift at the fast corner misses by 0.002 ns on one
-endpoint (`dec_ready` to `u_merger.dec_valid`). Its 29 other checks pass.
-Every project check passes on run 18's final data, among them flat timing
-of the whole hierarchy, the clock skew across the hierarchy (0.542 ns) and
-the top's utilization (54.8%), which failed in run 17.
+cdcf2c1, on the RTL of ae12579, and ended without an error. Both levels
+give SIGNOFF PASS in all four modes at both corners (lane 28 checks, top
+30). Every project check passes on run 19's final data: flat timing of the
+whole hierarchy, the clock across the hierarchy (insertion 4.878 ns, skew
+0.543 ns), utilization of both levels, hold buffers, chains and lockup
+latches, the scan hand-off, scan shift through all 20 chains, MBIST from
+the TAP, the four-state run and the floorplan rules. The design is signed
+off at this commit.
 
-The shift hold miss comes from the top's ECO rounds, which timed the
-functional mode alone and picked the port budgets' reference register
-before reading the extracted wires. Commits 5cef9fc and cdcf2c1 add a round
-in shift and read the constraints after the parasitics. No complete run
-of those commits is on record yet (see Open).
+Run 18, at 55939a0, rebuilt the top's clock tree, which brought the skew
+across the hierarchy from 0.849 to 0.542 ns and the top's utilization from
+56.3% to 54.8%. Its top missed hold in shift by 0.002 ns on one endpoint,
+which run 19's ECO rounds repair.
 
-Figures are from run 18 unless the row names another run.
+Figures are from run 19 unless the row names another run.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -53,18 +53,18 @@ Figures are from run 18 unless the row names another run.
 | lane IR drop at the MBIST load | 0.5% of the 2% | 0.041% | lane sign-off |
 | lane utilization | 52% within 2 points | 53.1% | `check_floorplan.py --final` |
 | lane hold buffers | under 10% of cell area | 1.43% (597 cells) | `scripts/hold_buffers.py` |
-| top sign-off, four modes, both corners | SIGNOFF PASS | FAIL: 29 checks pass, slack fails on one hold path in shift | top sign-off |
-| top setup / hold | 0 / 0 | +0.367 / FAIL: -0.002 ns (hold in shift at the fast corner, one endpoint; +0.011 ns in the other modes) | same |
+| top sign-off, four modes, both corners | SIGNOFF PASS | PASS (30 checks) | top sign-off |
+| top setup / hold | 0 / 0 | +0.223 / +0.054 ns (hold at the fast corner, every mode) | same |
 | top clocks (slew, port skew), lane abstract | clean | pass | same |
 | top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same |
-| top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags one gate at 200.29 (see Open) | same |
+| top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags one gate at 200.29 on run 18's GDS (see Open) | same |
 | top DRC (lanes as black boxes, signed off at their level) | clean | clean | same |
 | top LVS | clean | pass | same |
 | top IR drop from the five north taps per rail | 1.1% of the 2% | 0.69% | same |
 | top power, MBIST load | | 232.4 mW (4 x 50.4 mW lanes) | same |
-| top power, full-load window | lighter than MBIST | 38.3 mW of the top's own; with the lanes' 4 x 45.1 mW, 218.8 mW by hand | `make power-workload-top` |
+| top power, full-load window | lighter than MBIST | 38.3 mW of the top's own; with the lanes' 4 x 45.1 mW, 218.7 mW by hand | `make power-workload-top` |
 | top utilization | 54% within 2 points | 54.8% | `check_floorplan.py --final` |
-| top hold buffers | under 10% of cell area | 0.58% (234 cells) | `scripts/hold_buffers.py` |
+| top hold buffers | under 10% of cell area | 0.58% (235 cells) | `scripts/hold_buffers.py` |
 | die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004), 9.075 mm2 | `check_floorplan.py --final` |
 | channel between lane columns | at most 30 um | 29.76 um | same |
 | scan chains within 10% of the longest | 10% | 1,371 (top) to 1,409 (lane), 2.7% | `scripts/chain_check.py` |
@@ -72,11 +72,11 @@ Figures are from run 18 unless the row names another run.
 | MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; faults planted on port A and port B of lane 0's frame buffer 0 reported | `scripts/mbist_sim.py` |
 | four-state simulation after reset | no unknown control output | pass (415 cycles from mid-reset) | `scripts/four_state_sim.py` |
 | flat timing of the hierarchy, both corners, four modes | 0 / 0 | pass: setup +0.167 ns, hold +0.036 ns | `scripts/flat_timing.py` |
-| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.878 ns / 0.542 ns | `scripts/clock_hierarchy.py` |
+| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.878 ns / 0.543 ns | `scripts/clock_hierarchy.py` |
 | chains, lockup latches, scan hand-off on the final netlists | as required | pass, 256 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py` |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
-both levels in `runs/signoff.csv`, from run 17.
+both levels in `runs/signoff.csv`, from run 19.
 
 ## RTL freeze
 
@@ -95,19 +95,8 @@ limits as the outline.
 
 ## Open
 
-* The top's sign-off of run 18 fails on hold in shift at the fast corner,
-  by 0.002 ns on one endpoint, `dec_ready` to `u_merger.dec_valid`. In shift
-  the input delay of the functional ports refers to the `scan_clk` register
-  nearest the mean arrival, which the constraints pick as they are read.
-  The top's ECO rounds read the constraints before the extracted wires, so
-  they picked a register 0.07 ns later than sign-off's, and they timed the
-  functional mode alone. Commit 5cef9fc adds a fifth ECO round that repairs
-  in shift and a sixth that checks the functional mode after it, and commit
-  cdcf2c1 reads the constraints after the parasitics. On run 18's final
-  database the shift round reads the miss (-0.004 ns with both corners
-  loaded) and repairs it. A full run of these commits is not on record.
-* `make signoff` of run 18 started and ended at one commit, from an empty
-  build folder, and ended with an error from the top's sign-off alone.
+* Run 19's GDS was not read with the strict antenna deck (about 36
+  minutes). Its layout differs from run 18's only in the ECO rounds' cells.
 * The kit's antenna deck, read strictly as the platform notes advise (a
   driver that only a higher metal joins does not protect a gate), flagged
   576 gates at the lanes' pin fields in run 11's GDS, which neither
@@ -124,8 +113,8 @@ limits as the outline.
   of run 10's lane at the workload load was tried: every check passed but
   `record`, which holds the run to the recorded MBIST figures (45.563 mW
   against 51.696 mW), so that run cannot stand as the lane's report at the
-  top either. The top's workload total (38.3 mW of its own in run 18,
-  218.8 mW with the lanes) is therefore summed by hand. It stays below the
+  top either. The top's workload total (38.3 mW of its own in run 19,
+  218.7 mW with the lanes) is therefore summed by hand. It stays below the
   MBIST load, which is the one signed off.
 * `ring_rst_n` releases the ring station's two input stages directly, so
   that they hold a packet that starts in the first cycle after the release.
@@ -190,7 +179,7 @@ netlist.
 | `make -k -j3 THREADS=12 signoff` | both levels to GDS, `signoff run` on each (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), and the project's own checks; the lane's sign-off runs beside the top's flow |
 | `make power-workload-lane power-workload-top` | sign-off's power and IR checks at the other load, over the workload's full-load window |
 | `make TOP_FINAL_STAGE=10_route build/drm_top/final.gds` | a stream of the routed top ahead of its ECO, for `signoff run -D stage=10_route` |
-| `make TOP_FINAL_STAGE=13_eco_nets signoff-top` | the top after the third of its four ECO rounds |
+| `make TOP_FINAL_STAGE=13_eco_nets signoff-top` | the top after the third of its six ECO rounds |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC by mode, and the scan hand-off, in `build/handoff` |
 | `make gatesim gatesim-bad-inputs` | scan shift, MBIST from the TAP and four-state runs on the final netlists, and their planted faults |
 | `make phys-checks phys-bad-inputs` | flat timing, clock across the hierarchy, hold buffers, outline, chains, scan hand-off, and their planted faults |
