@@ -17,7 +17,7 @@ TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
 	signoff signoff-lane signoff-top power-workload-lane power-workload-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
-	early-lane early-top ci ci-model ci-bench-top ci-bench-lane ci-top clean
+	early-lane early-top unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -373,6 +373,34 @@ handoff: signoff scan-handoff
 	cp $(LANE_VIEWS) $(HANDOFF)/drm_lane/
 	cp -r constraints/drm_top $(HANDOFF)/drm_top/constraints
 	cp -r constraints/drm_lane $(HANDOFF)/drm_lane/constraints
+
+# UNIT TABLE
+# The flow's synthesis of the same RTL with every module kept, so that cells can be counted by unit.
+HIER := $(BUILD)/hier
+
+$(HIER)/%/1_synth.v: $(TOP_RTL) design.json designs/drm_lane.json flow/%/config.mk constraints/%/func.sdc
+	mkdir -p $(HIER)/$*
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+		WORK_HOME=$(abspath $(HIER)/$*)/orfs PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS) \
+		SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize > $(HIER)/$*/synth.log 2>&1
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+		WORK_HOME=$(abspath $(HIER)/$*)/orfs PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS) \
+		SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys >> $(HIER)/$*/synth.log 2>&1 \
+		|| (tail -20 $(HIER)/$*/synth.log; false)
+	cp $(HIER)/$*/$(call ORFS_RESULTS,$*)/1_2_yosys.v $@
+
+unit-table: $(HIER)/drm_lane/1_synth.v $(HIER)/drm_top/1_synth.v $(LANE)/1_synth.v $(TOP)/1_synth.v
+	$(PYTHON) scripts/unit_table.py --lane $(HIER)/drm_lane/1_synth.v --top $(HIER)/drm_top/1_synth.v \
+		--lane-flat $(LANE)/1_synth.v --top-flat $(TOP)/1_synth.v --out doc/unit_sizes.rst
+
+# LAYOUT PICTURE
+# The README's picture of the top, drawn from the final DEF of both levels without wires or straps.
+PICTURE ?= $(BUILD)/drm_top.png
+
+layout-picture: $(TOP)/final.def $(LANE)/final.def $(LANE_VIEW_DIR)/drm_lane.lef
+	$(PYTHON_EXE) scripts/layout_picture.py --top-def $(TOP)/final.def --lane-def $(LANE)/final.def \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+		$(LANE_VIEW_DIR)/drm_lane.lef --out $(PICTURE)
 
 # CONTINUOUS INTEGRATION
 # The lane runs through global placement, and the floorplan script holds that database to the rules.

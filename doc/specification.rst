@@ -758,8 +758,13 @@ times 1.2. The macros are 685.49 x 219.77 um (frame buffer),
 784.48 x 191.34 um (TTI buffer), 784.48 x 118.78 um (TFCS) and
 416.64 x 118.78 um (rate-matching parameters).
 
-P is 4. The frame target of 2,400/P + 80 cycles is 680 at P = 4 and 880 at
-P = 3, so smaller values were not synthesized. The first synthesis gave
+P is 4 in this release. The requirements accept P = 2 to 4 once trial
+synthesis gives the area, with a frame target of 2,400/P + 80 cycles for the
+P chosen (680 cycles at P = 4, 880 at P = 3 and 1,280 at P = 2). P = 4 was
+kept without a trial synthesis at P = 2 or 3, and no measured area supports
+the choice.
+
+The first synthesis gave
 26,051 cells a lane (buffers aside) against the estimate of 17,000, and
 29,704 of the top's own against 12,000, with 4,923 and 8,210 flops. The top's
 chains would then have been 65% longer than a lane's, so the region state
@@ -798,6 +803,38 @@ only after the first routed pass.
 The reader's narrower jobs and the scheduler's overlapped emission (review
 row R28) bring the lane to 28,589 cells and 5,633 flops, 560,927 um2
 scanned, and the top to 26,194 cells and 5,557 flops, 535,515 um2 scanned.
+
+At P = 4 the lane is well off its estimate of 17,000 cells, and the top off
+its estimate of 12,000. Sign-off counts buffers and tie cells as well, which
+gives 35,805 cells a lane and 29,044 at the top.
+
+The tables below split both levels by unit. ``make unit-table`` synthesizes
+the same RTL with the flow's own script and settings, keeps every module
+(``SYNTH_HIERARCHICAL``), and counts the cells under each instance as
+``scripts/count_cells.py`` counts them. Logic cannot merge across a kept
+module boundary, so the totals come out slightly above the flat netlists,
+while the flop counts agree exactly.
+
+Three lane units scale with P:
+
+* In the second deinterleaver, the drain of six columns a cycle, the output
+  queue of 18 symbols and the take multiplexer scale. The double block
+  buffer (1,800 flops) does not depend on P.
+* In the rate dematcher, the accumulator update for k = 1 to P, the symbol
+  take and the sums scale. The segment records do not.
+* In the first-deinterleaver writer, the placement of up to P values into the
+  column word scales. The word register and its write port do not.
+
+The last table is an estimate. It keeps every other unit and the flops named
+above as they are, and scales the rest of the three units in proportion to P.
+The dematcher's comparisons grow faster than P, which makes its real saving
+larger than shown. The logic around the block buffer is counted as scaling,
+which makes the deinterleaver's real saving smaller. Even at P = 2 the lane
+stays about a third above 17,000 cells, because most of it lies in units that
+do not depend on P, chiefly the TTI reader and the block buffer. A smaller P
+would not bring the lane to its estimate, and it would cost frame time.
+
+.. include:: unit_sizes.rst
 On the frozen outline that is 1.2 x 560,927 / 1,282,278 = 52.5% in a lane
 and 1.2 x 535,515 / 1,232,726 = 52.1% at the top, before the offsets that
 the final databases showed against these projections.
