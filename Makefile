@@ -17,7 +17,7 @@ TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
 	signoff signoff-lane signoff-top power-workload-lane power-workload-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
-	early-lane early-top unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
+	early-lane early-top antenna-deck unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -220,7 +220,7 @@ SIGNOFF_UNRECORDED := signoff run -j $(SIGNOFF_JOBS)
 signoff_run = mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/$(1).failed && \
 	($(or $(3),$(SIGNOFF)) $(2) --out $(BUILD)/signoff/$(1) || touch $(BUILD)/signoff/$(1).failed)
 
-signoff: signoff-lane signoff-top power-workload-lane power-workload-top gatesim gatesim-bad-inputs phys-checks phys-bad-inputs
+signoff: signoff-lane signoff-top power-workload-lane power-workload-top gatesim gatesim-bad-inputs phys-checks phys-bad-inputs antenna-deck
 	@failed="$$(ls $(BUILD)/signoff/*.failed 2>/dev/null)"; test -z "$$failed" || (echo "sign-off failed: $$failed"; false)
 
 signoff-lane: $(LANE)/$(LANE_FINAL_STAGE).odb $(LANE)/final.gds
@@ -341,12 +341,20 @@ scan-handoff:
 phys-checks: | signoff-lane signoff-top
 	$(MAKE) -k flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff
 
-# Each check must fail on its planted fault with its own FAIL line.
+# Each check must fail on its planted fault with its own FAIL line. The kit's antenna reading must pass
+# the late diode that the strict reading fails, because it counts a diode that Metal2 joins.
 phys_expect_fail = mkdir -p $(PHYS) && $(1) > $(PHYS)/$(2).txt 2>&1; status=$$?; cat $(PHYS)/$(2).txt; \
 	test $$status -ne 0 && grep -q '$(3)' $(PHYS)/$(2).txt
 
 phys-bad-inputs: | signoff-lane signoff-top
 	mkdir -p $(PHYS) && sed -E 's/^(sources\.VDD = \[)\[[^]]*\], /\1/' signoff/drm_top.toml > $(PHYS)/four_taps.toml
+	$(PYTHON_EXE) scripts/plant_antenna.py $(PHYS)/bad_antenna_floating.gds
+	$(PYTHON_EXE) scripts/plant_antenna.py $(PHYS)/bad_antenna_late_diode.gds --diode-on-metal2
+	$(call phys_expect_fail,$(PYTHON) scripts/antenna_deck.py $(PHYS)/bad_antenna_floating.gds --reading kit \
+		--out $(PHYS)/bad_antenna_kit,bad_antenna_kit,^ANTENNA kit FAIL: 7 markers on 1 gate shape)
+	$(call phys_expect_fail,$(PYTHON) scripts/antenna_deck.py $(PHYS)/bad_antenna_late_diode.gds --reading strict \
+		--out $(PHYS)/bad_antenna_strict,bad_antenna_strict,^ANTENNA strict FAIL: 7 markers on 1 gate shape)
+	$(PYTHON) scripts/antenna_deck.py $(PHYS)/bad_antenna_late_diode.gds --reading kit --out $(PHYS)/late_diode_kit
 	$(call phys_expect_fail,$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --modes func --plant-derate 15 --jobs 2 \
 		--out $(PHYS)/bad_flat,bad_flat,^FAIL func slow: hold slack)
 	$(call phys_expect_fail,$(PYTHON) scripts/clock_hierarchy.py $(PHYS)/bad_flat/arrivals_func_slow.tsv,bad_clock,^FAIL insertion)
@@ -356,6 +364,13 @@ phys-bad-inputs: | signoff-lane signoff-top
 	$(call phys_expect_fail,$(PYTHON) scripts/chain_check.py $(FINAL_NETLISTS) --plant stage1-end,bad_chain_end,^FAIL end: chain [0-9]* ends)
 	$(call phys_expect_fail,$(PYTHON) scripts/chain_check.py $(FINAL_NETLISTS) --plant station-enable,bad_station_enable,^FAIL exception: u_ring_station)
 	$(call phys_expect_fail,$(PYTHON) scripts/scan_handoff.py $(FINAL_NETLISTS) --plant-cut 100 --out $(PHYS)/bad_handoff,bad_handoff,^FAIL trace: drm_lane chain 1 breaks)
+
+# ANTENNA DECK
+# The kit's antenna deck reads the top's GDS, lanes included, as shipped and in the strict reading, side
+# by side (about 20 minutes; the kit's reading peaks at 7.6 GB, the strict one at 4.1 GB). It needs only
+# the GDS, so it runs beside the sign-off runs.
+antenna-deck: $(TOP)/final.gds
+	$(PYTHON) scripts/antenna_deck.py $< --top-cell drm_top --threads 2 --out $(PHYS)/antenna
 
 # HAND-OFF VIEWS
 # GDS, abstracts, timing views, netlists and parasitics come from the sign-off runs and the flow, the
