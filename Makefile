@@ -17,7 +17,7 @@ TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
 	signoff signoff-lane signoff-top power-workload-lane power-workload-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
-	early-lane early-top antenna-deck unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
+	early-lane early-top worst-paths handoff-views handoff-bad-sdc antenna-deck unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -337,9 +337,15 @@ chains:
 scan-handoff:
 	$(PYTHON) scripts/scan_handoff.py $(FINAL_NETLISTS) --out $(PHYS)/scan_handoff
 
+# Worst path excerpts for the run record, one timing session for each level, mode and corner, read
+# from the sign-off runs' databases, netlists and parasitics.
+worst-paths: | signoff-lane signoff-top
+	$(PYTHON) scripts/worst_paths.py --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --lane-views $(LANE_VIEW_DIR) \
+		--jobs $(THREADS) --out $(PHYS)/worst_paths
+
 # These read the sign-off runs' netlists and parasitics, so they wait for both runs.
 phys-checks: | signoff-lane signoff-top
-	$(MAKE) -k flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff
+	$(MAKE) -k flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff worst-paths
 
 # Each check must fail on its planted fault with its own FAIL line. The kit's antenna reading must pass
 # the late diode that the strict reading fails, because it counts a diode that Metal2 joins.
@@ -364,6 +370,8 @@ phys-bad-inputs: | signoff-lane signoff-top
 	$(call phys_expect_fail,$(PYTHON) scripts/chain_check.py $(FINAL_NETLISTS) --plant stage1-end,bad_chain_end,^FAIL end: chain [0-9]* ends)
 	$(call phys_expect_fail,$(PYTHON) scripts/chain_check.py $(FINAL_NETLISTS) --plant station-enable,bad_station_enable,^FAIL exception: u_ring_station)
 	$(call phys_expect_fail,$(PYTHON) scripts/scan_handoff.py $(FINAL_NETLISTS) --plant-cut 100 --out $(PHYS)/bad_handoff,bad_handoff,^FAIL trace: drm_lane chain 1 breaks)
+	$(call phys_expect_fail,$(PYTHON) scripts/worst_paths.py --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --lane-views $(LANE_VIEW_DIR) \
+		--only drm_top:func:slow:setup --plant-late-spef --out $(PHYS)/bad_worst_paths,bad_worst_paths,^FAIL drm_top_func_slow_setup: slack)
 
 # ANTENNA DECK
 # The kit's antenna deck reads the top's GDS, lanes included, as shipped and in the strict reading, side
@@ -373,21 +381,117 @@ antenna-deck: $(TOP)/final.gds
 	$(PYTHON) scripts/antenna_deck.py $< --top-cell drm_top --threads 2 --out $(PHYS)/antenna
 
 # HAND-OFF VIEWS
-# GDS, abstracts, timing views, netlists and parasitics come from the sign-off runs and the flow, the
-# chain definitions and test procedure from scripts/scan_handoff.py; the constraints are the committed
-# mode files.
+# Each timing view, abstract and standalone SDC is written in an OpenROAD session of its own, one level,
+# mode and corner at a time, so make -j runs them side by side. GDS, netlists and parasitics are those
+# that sign-off read, and the scan files come from scripts/scan_handoff.py.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_LEVELS := drm_lane drm_top
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typical := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+FINAL_STAGE_drm_lane := $(LANE_FINAL_STAGE)
+FINAL_STAGE_drm_top := $(TOP_FINAL_STAGE)
+LEVEL_VIEWS_drm_lane :=
+LEVEL_VIEWS_drm_top := $(LANE_VIEWS)
 
+# Timing views
+# The top's views read the parasitics that sign-off extracted. The lane's shift views extract their own, as
+# the lane's functional views do, and those are handed over as they are.
+define top_timing_view
+$(HANDOFF)/drm_top/drm_top_$(1)_$(2).lib: $(TOP_FINAL) $(LANE_VIEWS) $(TOP_RUN)/parasitics/$(CELL_CORNER_$(2)).spef \
+		flow/write_handoff_lib.tcl constraints/drm_top/$(1).sdc constraints/drm_top/clocks.sdc
+	$$(call run_stage,drm_top,flow/write_handoff_lib.tcl,handoff_$(1)_$(2),CORNERS=$(2) MODE=$(1) \
+		FINAL_STAGE=$(TOP_FINAL_STAGE) SPEF=$(TOP_RUN)/parasitics/$(CELL_CORNER_$(2)).spef OUT=$$@)
+endef
+
+define lane_timing_views
+$(HANDOFF)/drm_lane/drm_lane_shift_$(1).lib: $(LANE_FINAL) flow/write_handoff_lib.tcl constraints/drm_lane/shift.sdc \
+		constraints/drm_lane/clocks.sdc
+	$$(call run_stage,drm_lane,flow/write_handoff_lib.tcl,handoff_shift_$(1),CORNERS=$(1) MODE=shift \
+		FINAL_STAGE=$(LANE_FINAL_STAGE) OUT=$$@)
+
+$(HANDOFF)/drm_lane/drm_lane_func_$(1).lib: $(LANE_VIEW_DIR)/drm_lane_$(1).lib
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(mode),$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call lane_timing_views,$(corner))))
+
+# Abstracts
+$(HANDOFF)/drm_top/drm_top.lef: $(TOP_FINAL) $(LANE_VIEWS) flow/write_handoff_lef.tcl signoff/drm_top.toml flow/drm_top/settings.tcl
+	$(call run_stage,drm_top,flow/write_handoff_lef.tcl,handoff_lef,FINAL_STAGE=$(TOP_FINAL_STAGE) OUT=$@)
+
+$(HANDOFF)/drm_lane/drm_lane.lef: $(LANE_VIEW_DIR)/drm_lane.lef
+	mkdir -p $(@D) && cp $< $@
+
+# Standalone constraints
+# A timed session at all three corners records the reference registers that the mode file picks. The
+# written SDC is then timed in the same way and lands in the hand-off only when every worst slack agrees.
+define standalone_sdc
+$(BUILD)/$(1)/handoff/sdc_$(2).tsv: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb $(LEVEL_VIEWS_$(1)) flow/write_handoff_sdc.tcl \
+		constraints/$(1)/$(2).sdc constraints/$(1)/clocks.sdc $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(CELL_CORNER_$(corner)).spef)
+	$$(call run_stage,$(1),flow/write_handoff_sdc.tcl,handoff_sdc_$(2),CORNERS='$(HANDOFF_CORNERS)' MODE=$(2) \
+		FINAL_STAGE=$(FINAL_STAGE_$(1)) SDC=constraints/$(1)/$(2).sdc SIGNOFF_RUN=$(BUILD)/signoff/$(1) OUT=$$@)
+
+$(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc: $(BUILD)/$(1)/handoff/sdc_$(2).tsv scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py write --level $(1) --mode $(2) --facts $$< --out $(BUILD)/$(1)/handoff/$(1)_$(2).sdc
+	$$(call run_stage,$(1),flow/write_handoff_sdc.tcl,handoff_sdc_$(2)_standalone,CORNERS='$(HANDOFF_CORNERS)' MODE=$(2) \
+		FINAL_STAGE=$(FINAL_STAGE_$(1)) SDC=$(BUILD)/$(1)/handoff/$(1)_$(2).sdc SIGNOFF_RUN=$(BUILD)/signoff/$(1) \
+		OUT=$(BUILD)/$(1)/handoff/sdc_$(2)_standalone.tsv)
+	$(PYTHON) scripts/handoff_sdc.py compare $$< $(BUILD)/$(1)/handoff/sdc_$(2)_standalone.tsv --label "$(1) $(2)" \
+		> $(BUILD)/$(1)/handoff/sdc_$(2)_compare.txt; status=$$$$?; cat $(BUILD)/$(1)/handoff/sdc_$(2)_compare.txt; exit $$$$status
+	mkdir -p $$(@D) && cp $(BUILD)/$(1)/handoff/$(1)_$(2).sdc $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call standalone_sdc,$(level),$(mode)))))
+
+# The comparison must fail on an SDC whose output budgets are 1 ns longer than the mode file's.
+handoff-bad-sdc: $(BUILD)/drm_lane/handoff/sdc_func.tsv
+	$(PYTHON) scripts/handoff_sdc.py write --level drm_lane --mode func --facts $< --plant-output-delay 1.0 \
+		--out $(BUILD)/drm_lane/handoff/bad_func.sdc
+	$(call run_stage,drm_lane,flow/write_handoff_sdc.tcl,handoff_bad_sdc,CORNERS='$(HANDOFF_CORNERS)' MODE=func \
+		FINAL_STAGE=$(LANE_FINAL_STAGE) SDC=$(BUILD)/drm_lane/handoff/bad_func.sdc SIGNOFF_RUN=$(LANE_RUN) \
+		OUT=$(BUILD)/drm_lane/handoff/bad_func.tsv)
+	$(call phys_expect_fail,$(PYTHON) scripts/handoff_sdc.py compare $< $(BUILD)/drm_lane/handoff/bad_func.tsv \
+		--label "drm_lane func planted",bad_handoff_sdc,^FAIL drm_lane func planted: [0-9]* worst slacks differ)
+
+# Layout, netlists and parasitics
+define level_copies
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/signoff/$(1)/layout/final.v
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+
+define spef_copy
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/signoff/$(1)/parasitics/$(CELL_CORNER_$(2)).spef
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_copies,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spef_copy,$(level),$(corner)))))
+
+$(HANDOFF)/scan/%: $(PHYS)/scan_handoff/%
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/doc/%.rst: doc/%.rst
+	mkdir -p $(@D) && cp $< $@
+
+HANDOFF_VIEWS := \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level).v \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
+			$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib)) \
+		$(foreach mode,$(MODES),$(HANDOFF)/$(level)/sdc/$(level)_$(mode).sdc)) \
+	$(foreach file,chains.txt drm_top_test.stil x_sources.txt,$(HANDOFF)/scan/$(file)) \
+	$(HANDOFF)/doc/integration.rst $(HANDOFF)/doc/interface.rst
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# The views read the sign-off runs' netlists and parasitics, so they start once both runs are done.
 handoff: signoff scan-handoff
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/drm_top $(HANDOFF)/drm_lane
-	cp -r $(PHYS)/scan_handoff $(HANDOFF)/scan
-	cp $(TOP)/final.gds $(BUILD)/signoff/drm_top/layout/final.v $(HANDOFF)/drm_top/
-	cp $(BUILD)/signoff/drm_top/parasitics/*.spef $(HANDOFF)/drm_top/
-	cp $(LANE)/final.gds $(BUILD)/signoff/drm_lane/layout/final.v $(HANDOFF)/drm_lane/
-	cp $(BUILD)/signoff/drm_lane/parasitics/*.spef $(HANDOFF)/drm_lane/
-	cp $(LANE_VIEWS) $(HANDOFF)/drm_lane/
-	cp -r constraints/drm_top $(HANDOFF)/drm_top/constraints
-	cp -r constraints/drm_lane $(HANDOFF)/drm_lane/constraints
+	$(MAKE) handoff-views handoff-bad-sdc
 
 # UNIT TABLE
 # The flow's synthesis of the same RTL with every module kept, so that cells can be counted by unit.

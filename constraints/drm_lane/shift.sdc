@@ -8,7 +8,10 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # PORT LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view of the lane is written without drivers, since the top times its own.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
