@@ -14,6 +14,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir $build/reports
 
+# ANTENNA MARGIN
+# check_antennas leaves a cell's own Metal1 pin out of a gate's cumulative area, which the kit's antenna
+# deck counts. Run 19's one marker in the deck's strict reading was a top buffer at 200.29 there and
+# 199.60 here, so the rounds repair and report against 95% of each cumulative limit (six nets of run
+# 19's final top). The kit's limits go back before the database is written.
+set antenna_limits {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    if {[$rule getCAR] > 0} {
+        lappend antenna_limits $rule [$rule getCAR]
+        $rule setCAR [expr {0.95 * [$rule getCAR]}]
+    }
+}
+
 # EXTRACTED PARASITICS
 # The extraction comes from a session of its own (flow/extract.tcl). A session that extracts leaves
 # the wires in an order that the detailed router cannot read (DRT-1010, run 11).
@@ -132,12 +147,9 @@ set report [open $build/reports/$previous_drc]
 set previous_violations [regexp -all -line {^\s*srcs:} [read $report]]
 close $report
 
-# Run 17's first round left one net over the antenna rule after its three repairs.
-set previous_antennas [dict get {10_route antennas.rpt 11_eco 11_eco_antennas.rpt 12_eco_timing 12_eco_timing_antennas.rpt \
-    13_eco_nets 13_eco_nets_antennas.rpt 14_eco_electrical 14_eco_electrical_antennas.rpt 15_eco_shift 15_eco_shift_antennas.rpt} $from]
-set report [open $build/reports/$previous_antennas]
-set antenna_nets [regexp -all -line {^Net:} [read $report]]
-close $report
+# Run 17's first round left one net over the antenna rule after its three repairs. The check runs here
+# with the margin above, which the report of the round before may not have had.
+set antenna_nets [check_antennas]
 set converged [expr {!$buffered && $previous_violations == 0 && $antenna_nets == 0 && $electrical == 0 && \
     $setup_slack >= $converged_setup && $hold_slack >= $converged_hold}]
 puts [format "%s: setup %.3f ns, hold %.3f ns, %d electrical, %d routing and %d antenna violations, %s" $to $setup_slack \
@@ -303,6 +315,9 @@ if {!$converged} {
     close [open $build/reports/${to}_drc.rpt w]
 }
 check_antennas -report_file $build/reports/${to}_antennas.rpt
+foreach {rule limit} $antenna_limits {
+    $rule setCAR $limit
+}
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
