@@ -17,7 +17,7 @@ TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
 	signoff signoff-lane signoff-top power-workload-lane power-workload-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
-	early-lane early-top worst-paths handoff-views handoff-bad-sdc antenna-deck unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
+	early-lane early-top worst-paths handoff-views handoff-bad-sdc handoff-readback handoff-bad-readback handoff-manifest antenna-deck unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -173,7 +173,7 @@ LANE_VIEW_STAGE ?= 11_eco
 LANE_VIEW_DIR := $(LANE)/views_$(LANE_VIEW_STAGE)
 view_stage = $(call run_stage,drm_lane,flow/write_views.tcl,views_$(LANE_VIEW_STAGE)_$(1),CORNERS=$(1) VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_DIR=$(LANE_VIEW_DIR))
 
-$(LANE_VIEW_DIR)/drm_lane_slow.lib $(LANE_VIEW_DIR)/drm_lane.lef &: $(LANE)/$(LANE_VIEW_STAGE).odb flow/write_views.tcl constraints/drm_lane/func.sdc
+$(LANE_VIEW_DIR)/drm_lane_slow.lib $(LANE_VIEW_DIR)/drm_lane.lef &: $(LANE)/$(LANE_VIEW_STAGE).odb flow/write_views.tcl flow/lane_antenna.tcl constraints/drm_lane/func.sdc
 	$(call view_stage,slow)
 
 $(LANE_VIEW_DIR)/drm_lane_typical.lib: $(LANE)/$(LANE_VIEW_STAGE).odb flow/write_views.tcl constraints/drm_lane/func.sdc
@@ -456,6 +456,17 @@ handoff-bad-sdc: $(BUILD)/drm_lane/handoff/sdc_func.tsv
 	$(call phys_expect_fail,$(PYTHON) scripts/handoff_sdc.py compare $< $(BUILD)/drm_lane/handoff/bad_func.tsv \
 		--label "drm_lane func planted",bad_handoff_sdc,^FAIL drm_lane func planted: [0-9]* worst slacks differ)
 
+# The timing view has no internal pins, so its own SDC takes each budget from the port clock with the
+# reference register's arrival at that corner added. The shift SDC names cells inside the top, so the
+# views' SDC is written for the functional mode alone.
+define view_sdc
+$(HANDOFF)/drm_top/sdc/drm_top_func_$(1)_view.sdc: $(BUILD)/drm_top/handoff/sdc_func.tsv scripts/handoff_sdc.py
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/handoff_sdc.py write --level drm_top --mode func --facts $$< --view-corner $(1) --out $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_sdc,$(corner))))
+
 # Layout, netlists and parasitics
 define level_copies
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
@@ -484,14 +495,36 @@ HANDOFF_VIEWS := \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
 			$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib)) \
 		$(foreach mode,$(MODES),$(HANDOFF)/$(level)/sdc/$(level)_$(mode).sdc)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/drm_top/sdc/drm_top_func_$(corner)_view.sdc) \
 	$(foreach file,chains.txt drm_top_test.stil x_sources.txt,$(HANDOFF)/scan/$(file)) \
 	$(HANDOFF)/doc/integration.rst $(HANDOFF)/doc/interface.rst
 
 handoff-views: $(HANDOFF_VIEWS)
 
+# HAND-OFF READ-BACK
+# Each view is read by the tool that consumes it, once every view is written. The manifest is written
+# last and takes the run's name from the command line (make handoff RUN=run20).
+READBACK := env PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_readback.py
+RUN ?=
+
+handoff-readback: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_readback.tcl
+	$(READBACK) $(HANDOFF) --jobs 2
+
+# The read-back must fail on a top abstract 1 um wider than its stream, on a timing view cut in half and
+# on a view SDC that leaves an output unconstrained.
+handoff-bad-readback: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_readback.tcl
+	$(call phys_expect_fail,$(READBACK) $(HANDOFF) --plant lef-size --out $(PHYS)/bad_readback_lef,bad_readback_lef,^FAIL drm_top/drm_top.gds: die area)
+	$(call phys_expect_fail,$(READBACK) $(HANDOFF) --plant truncate-liberty --out $(PHYS)/bad_readback_lib,bad_readback_lib,^FAIL drm_top/drm_top_func_slow.lib: read_liberty)
+	$(call phys_expect_fail,$(READBACK) $(HANDOFF) --plant no-output-delay --out $(PHYS)/bad_readback_sdc,bad_readback_sdc,^FAIL drm_top/drm_top_func_slow.lib: unconstrained endpoints: 1 (tap_tdo))
+
+handoff-manifest:
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run "$(RUN)"
+
 # The views read the sign-off runs' netlists and parasitics, so they start once both runs are done.
 handoff: signoff scan-handoff
 	$(MAKE) handoff-views handoff-bad-sdc
+	$(MAKE) handoff-readback handoff-bad-readback
+	$(MAKE) handoff-manifest
 
 # UNIT TABLE
 # The flow's synthesis of the same RTL with every module kept, so that cells can be counted by unit.

@@ -172,10 +172,11 @@ proc buffer_bare_inputs {prefix master} {
 }
 
 # LANE EDGES
-# The lane's abstract carries no antenna areas, so check_antennas passes nets that cross a lane's edge.
 # The kit's antenna deck, read strictly as the platform notes advise, flagged 576 gates at the lanes' pin
-# fields of run 11's top. Every lane input gets a diode beside its pin, and every top gate that a lane
-# output drives gets one beside it.
+# fields of run 11's top, whose lane abstract had no antenna areas. Every lane input gets a diode beside
+# its pin, and every top gate that a lane output drives gets one beside it. With the lane's areas in the
+# abstract and these diodes left out, run 19's top routed again has 223 lane inputs and 20 top gates over
+# the rule.
 proc protect_lane_edges {prefix lane_master} {
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster sg13g2_antennanp]

@@ -22,10 +22,16 @@ sta::set_gated_clk_checks_enabled 1
 
 # RESULTS
 set facts [open $out w]
+report_worst_slack -max
 if {[array exists ::clock_arrival::chosen]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
         regexp {^([^,]+),(.*)$} $key -> clock pin
         puts $facts "reference\t$clock\t$pin"
+        set pin_object $::clock_arrival::chosen($key)
+        set times [::clock_arrival::at_vertex [lindex [$pin_object vertices] 0] rise 1]
+        dict for {corner seconds} [dict get $times $clock] {
+            puts $facts "arrival\t$clock\t$corner\t[format %.4f [sta::time_sta_ui $seconds]]"
+        }
     }
 }
 foreach corner $corners {

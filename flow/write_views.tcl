@@ -35,29 +35,39 @@ write_timing_model -library_name ${level}_$corners $view_dir/${level}_$corners.l
 # ABSTRACT
 if {$corners eq "slow"} {
     write_abstract_lef $view_dir/$level.lef
+    source flow/lane_antenna.tcl
 
     # The abstract merges the lane's TopMetal1 straps into one obstruction over the whole lane, which kept
     # the top's own straps off the free half of each pitch and left the top's grid without a path from north
     # to south (run 7). Lane signals stop at Metal5, so its TopMetal1 holds the supply straps alone, and
     # those are already its VDD and VSS pins.
+    # Each signal pin also takes the antenna areas of its net inside the lane, ahead of its END line.
     set view [open $view_dir/$level.lef]
     set lines [split [read $view] "\n"]
     close $view
     set kept {}
     set in_obstructions 0
     set skipping 0
+    set annotated 0
     foreach line $lines {
         if {[regexp {^  OBS} $line]} {
             set in_obstructions 1
-        } elseif {[regexp {^  END} $line]} {
+        } elseif {[regexp {^  END ?(\S*)} $line -> pin]} {
             set in_obstructions 0
             set skipping 0
+            if {[dict exists $pin_antenna $pin]} {
+                lappend kept {*}[dict get $pin_antenna $pin]
+                incr annotated
+            }
         } elseif {$in_obstructions && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
             set skipping [expr {$layer eq "TopMetal1"}]
         }
         if {!$skipping} {
             lappend kept $line
         }
+    }
+    if {$annotated != [dict size $pin_antenna]} {
+        error "antenna areas written for $annotated of [dict size $pin_antenna] pins in $view_dir/$level.lef"
     }
     set view [open $view_dir/$level.lef w]
     puts -nonewline $view [join $kept "\n"]

@@ -135,7 +135,7 @@ def standalone(lines, references, site_of_helper):
     return text
 
 
-def read_facts(path):
+def read_facts(path, arrivals=None):
     references = {}
     worst = {}
     with open(path) as handle:
@@ -145,6 +145,9 @@ def read_facts(path):
                 if fields[1] in references:
                     raise SdcError(f"{path}:{number}: a second reference register for {fields[1]}")
                 references[fields[1]] = fields[2]
+            elif fields[0] == "arrival" and len(fields) == 4:
+                if arrivals is not None:
+                    arrivals[(fields[1], fields[2])] = float(fields[3])
             elif fields[0] == "worst" and len(fields) == 5:
                 worst[tuple(fields[1:4])] = fields[4]
             else:
@@ -154,8 +157,34 @@ def read_facts(path):
     return references, worst
 
 
+# VIEW CONSTRAINTS
+# A timing view has no internal pins, so the budgets of the view's SDC are taken from the port clock
+# instead. An input then arrives at its budget plus the reference register's clock arrival at that
+# corner, and an output is required that arrival earlier than its budget says.
+BUDGET = re.compile(r"^(set_(input|output)_delay -clock (\S+)) -reference_pin \[get_pins \{[^}]*\}\] (-max|-min) "
+                    r"(-?[0-9.]+)(.*)$")
+
+
+def view_constraints(text, arrivals, corner):
+    lines = []
+    for line in text.splitlines():
+        budget = BUDGET.match(line)
+        if "-reference_pin" in line and not budget:
+            raise SdcError(f"cannot write out for a view: '{line}'")
+        if budget:
+            head, direction, clock, side, value, tail = budget.groups()
+            if (clock, corner) not in arrivals:
+                raise SdcError(f"no {corner} arrival recorded for the reference register of {clock}")
+            arrival = arrivals[(clock, corner)]
+            value = float(value) + (arrival if direction == "input" else -arrival)
+            line = f"{head} {side} {number_text(round(value, 4))}{tail}"
+        lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
 def write(args):
-    references, _ = read_facts(args.facts)
+    arrivals = {}
+    references, _ = read_facts(args.facts, arrivals)
     sdc = os.path.join(args.root, "constraints", args.level, f"{args.mode}.sdc")
     note = "# The references are the registers nearest the mean clock arrival of this layout at every corner."
     text = standalone(unguarded(inlined(sdc, args.root)), references, note)
@@ -163,6 +192,10 @@ def write(args):
         text = re.sub(r"^(set_output_delay .* -max )([0-9.]+)",
                       lambda match: match.group(1) + number_text(float(match.group(2)) + args.plant_output_delay),
                       text, flags=re.M)
+    if args.view_corner:
+        note = (f"# For the timing view at the {args.view_corner} corner. Each budget is taken from the port clock and "
+                f"holds the reference register's clock arrival.\n")
+        text = note + view_constraints(text, arrivals, args.view_corner)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write(text)
@@ -200,6 +233,7 @@ def main():
     writer.add_argument("--root", default=".")
     writer.add_argument("--out", required=True)
     writer.add_argument("--plant-output-delay", type=float, default=0.0)
+    writer.add_argument("--view-corner", choices=["slow", "typical", "fast"])
     checker = commands.add_parser("compare")
     checker.add_argument("original")
     checker.add_argument("standalone")
