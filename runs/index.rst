@@ -329,3 +329,13 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0 after each ECO route; sign-off DRC clean
      - 675,806
+   * - `run 20 <run20_release_attempt.rst>`_
+     - both
+     - ae12579
+     - make handoff from an empty build folder at c3b8e30 with --release --record: both levels to GDS, top ECO converged in its sixth round (flow's timing +0.251 / +0.051 ns); no sign-off, because signoff refuses --release with --record; antenna deck wrote no report
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - not run
+     - not run

@@ -78,7 +78,9 @@ def write_strict_deck(kit_deck, path):
 
 
 def start_deck(reading, deck, gds, top_cell, out, threads, paths):
-    report = os.path.join(out, f"{reading}.lyrdb")
+    # The deck writes its report relative to its own folder, so every path it gets is absolute.
+    report = os.path.abspath(os.path.join(out, f"{reading}.lyrdb"))
+    gds = os.path.abspath(gds)
     if os.path.exists(report):
         os.remove(report)
 

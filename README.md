@@ -18,6 +18,14 @@ review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
+Run 20 (commit c3b8e30) was to be release 1.0. It built both levels with
+antenna data in the lane's abstract and the new antenna margin in the top's
+ECO, but stopped without a sign-off, because `signoff run` refuses
+`--release` together with `--record`, and the antenna deck stage wrote no
+report (relative path, fixed since). Release 1.0 is not made, no `v1.0` tag
+exists, and `make handoff` has not yet completed. The figures below are
+still run 19's (commit cdcf2c1). Record: runs/run20_release_attempt.rst.
+
 Run 19 built both levels from an empty build folder with `make -k -j3
 THREADS=12 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record signoff` at commit
 cdcf2c1, on the RTL of ae12579, and ended without an error. Both levels
