@@ -17,7 +17,7 @@ TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
 	signoff signoff-lane signoff-top power-workload-lane power-workload-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
-	early-lane early-top worst-paths handoff-views handoff-bad-sdc handoff-readback handoff-bad-readback handoff-manifest antenna-deck unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
+	early-lane early-top worst-paths handoff-views handoff-bad-sdc handoff-readback handoff-bad-readback handoff-manifest release record record-lane record-top antenna-deck unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -525,6 +525,24 @@ handoff: signoff scan-handoff
 	$(MAKE) handoff-views handoff-bad-sdc
 	$(MAKE) handoff-readback handoff-bad-readback
 	$(MAKE) handoff-manifest
+
+# RELEASE
+# A release is the hand-off built on the release bars, which compare the figures with the committed
+# record, and then a recorded run of each level that renews runs/signoff.csv. signoff refuses to do both
+# in one run, and the manifest must name a clean commit, so the record comes last.
+release:
+	$(MAKE) handoff SIGNOFF_FLAGS=--release
+	$(MAKE) record
+
+record: record-lane record-top
+	@failed="$$(ls $(BUILD)/signoff/*.record.failed 2>/dev/null)"; test -z "$$failed" || (echo "record failed: $$failed"; false)
+
+record-lane: $(LANE)/$(LANE_FINAL_STAGE).odb $(LANE)/final.gds
+	$(call signoff_run,drm_lane.record,signoff/drm_lane.toml -D build=$(BUILD),$(SIGNOFF_UNRECORDED) --record)
+
+# Both runs write runs/signoff.csv at their end, so the top's waits for the lane's.
+record-top: $(TOP)/$(TOP_FINAL_STAGE).odb $(TOP)/final.gds $(LANE_VIEWS) | record-lane
+	$(call signoff_run,drm_top.record,signoff/drm_top.toml -D build=$(BUILD) -D stage=$(TOP_FINAL_STAGE) -D lane=$(LANE_VIEW_DIR),$(SIGNOFF_UNRECORDED) --record)
 
 # UNIT TABLE
 # The flow's synthesis of the same RTL with every module kept, so that cells can be counted by unit.
