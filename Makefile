@@ -521,7 +521,7 @@ handoff-manifest:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --run "$(RUN)"
 
 # The views read the sign-off runs' netlists and parasitics, so they start once both runs are done.
-handoff: signoff scan-handoff
+handoff: signoff
 	$(MAKE) handoff-views handoff-bad-sdc
 	$(MAKE) handoff-readback handoff-bad-readback
 	$(MAKE) handoff-manifest
