@@ -17,7 +17,7 @@ TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
 	signoff signoff-lane signoff-top power-workload-lane power-workload-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
-	early-lane early-top worst-paths handoff-views handoff-bad-sdc handoff-readback handoff-bad-readback handoff-manifest release record record-lane record-top antenna-deck unit-table layout-picture ci ci-model ci-bench-top ci-bench-lane ci-top clean
+	early-lane early-top worst-paths handoff-views handoff-bad-sdc handoff-readback handoff-bad-readback handoff-manifest release record record-lane record-top antenna-deck unit-table layout-picture tap-currents ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -571,6 +571,12 @@ layout-picture: $(TOP)/final.def $(LANE)/final.def $(LANE_VIEW_DIR)/drm_lane.lef
 	$(PYTHON_EXE) scripts/layout_picture.py --top-def $(TOP)/final.def --lane-def $(LANE)/final.def \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
 		$(LANE_VIEW_DIR)/drm_lane.lef --out $(PICTURE)
+
+# TAP CURRENTS
+# Current through each supply tap of the top at the signed-off load, for the integration notes, from the
+# branch currents of sign-off's IR run.
+tap-currents:
+	$(PYTHON) scripts/tap_currents.py $(BUILD)/signoff/drm_top/ir
 
 # CONTINUOUS INTEGRATION
 # The lane runs through global placement, and the floorplan script holds that database to the rules.
