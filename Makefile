@@ -338,8 +338,10 @@ scan-handoff:
 	$(PYTHON) scripts/scan_handoff.py $(FINAL_NETLISTS) --out $(PHYS)/scan_handoff
 
 # Worst path excerpts for the run record, one timing session for each level, mode and corner, read
-# from the sign-off runs' databases, netlists and parasitics.
-worst-paths: | signoff-lane signoff-top
+# from the sign-off runs' databases, netlists and parasitics. Like the other checks here it names no
+# sign-off target, because phys-checks runs it in a make of its own, which would start both sign-off
+# runs again and empty their folders.
+worst-paths:
 	$(PYTHON) scripts/worst_paths.py --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --lane-views $(LANE_VIEW_DIR) \
 		--jobs $(THREADS) --out $(PHYS)/worst_paths
 
