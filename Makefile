@@ -529,12 +529,11 @@ handoff: signoff
 	$(MAKE) handoff-manifest
 
 # RELEASE
-# A release is the hand-off built on the release bars, which compare the figures with the committed
-# record, and then a recorded run of each level that renews runs/signoff.csv. signoff refuses to do both
-# in one run, and the manifest must name a clean commit, so the record comes last.
+# The release bars compare every recorded figure with the committed runs/signoff.csv, and signoff writes
+# the record only in a run of its own. So a release takes a recorded run of the same build first
+# (make record, then commit runs/signoff.csv), and then the hand-off on the release bars.
 release:
 	$(MAKE) handoff SIGNOFF_FLAGS=--release
-	$(MAKE) record
 
 record: record-lane record-top
 	@failed="$$(ls $(BUILD)/signoff/*.record.failed 2>/dev/null)"; test -z "$$failed" || (echo "record failed: $$failed"; false)

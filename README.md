@@ -189,7 +189,8 @@ netlist.
 | `make TOP_FINAL_STAGE=10_route build/drm_top/final.gds` | a stream of the routed top ahead of its ECO, for `signoff run -D stage=10_route` |
 | `make TOP_FINAL_STAGE=13_eco_nets signoff-top` | the top after the third of its six ECO rounds |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC by mode, and the scan hand-off, in `build/handoff` |
-| `make -k -j3 THREADS=12 RUN=name release` | `make handoff` on `signoff run --release` at both levels, then `make record`, a recorded run of each level that renews `runs/signoff.csv` |
+| `make record` | a recorded sign-off run of each level on the build, which renews `runs/signoff.csv` |
+| `make -k -j3 THREADS=12 RUN=name release` | `make handoff` on `signoff run --release` at both levels, after the record of the same build is committed |
 | `make gatesim gatesim-bad-inputs` | scan shift, MBIST from the TAP and four-state runs on the final netlists, and their planted faults |
 | `make phys-checks phys-bad-inputs` | flat timing, clock across the hierarchy, hold buffers, outline, chains, scan hand-off, and their planted faults |
 | `make known-misses` | cases that fail on the RTL and stand in `signoff/pending` (none at present) |
