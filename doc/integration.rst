@@ -10,10 +10,12 @@ at 117.5 MHz, the register ring on ``ring_clk`` at 25 MHz and the TAP on
 interface note (Rugbyra-DRM interface), and the function in the
 specification (Rugbyra-DRM specification).
 
-The measured figures below come from run 19, a ``make signoff`` from an
-empty build folder at commit cdcf2c1, in which both levels give SIGNOFF PASS
-in all four modes at both corners. The release run will replace them, so
-the tables and sentences that carry them name run 19.
+The measured figures below come from run 21, a ``make release`` from an
+empty build folder at commit ede4c20, finished by hand after a fault of the
+Makefile. Both levels give SIGNOFF PASS in all four modes at both corners, in recorded runs and on the
+release bars. The kit's antenna deck in its strict reading flags one lane
+gate (see Layout checks), so this hand-off is not a release. The tables and
+sentences that carry figures name their run.
 
 Outline and pins
 ----------------
@@ -24,7 +26,7 @@ columns, and a column 60.48 um wide runs along the west edge from the south
 edge up to the spine. That column carries the clock trunk and the nets of
 the south-edge ports and holds no logic above the clock controller.
 
-.. table:: Outline and placement in run 19's final DEF (lower left corner of each instance, um)
+.. table:: Outline and placement in run 21's final DEF (lower left corner of each instance, um)
 
    =======================  ===========================================
    item                     value
@@ -48,7 +50,7 @@ clock, reset, ring, TAP and scan pins sit on the south edge under the west
 column, beside the chip's clock generator. Pin shapes are 0.2 um wide and
 reach 0.72 um into the die, with a free track between neighbours.
 
-.. table:: Signal pins in run 19's final DEF (pin centres, um)
+.. table:: Signal pins in run 21's final DEF (pin centres, um)
 
    ======================  ====  =====  =======================  ======================
    ports                   pins  edge   layer                    position
@@ -85,7 +87,7 @@ The heavier of the two loads is MBIST on all 18 macros. The tap currents
 below are sign-off's static IR branch currents at that load, summed across
 the edge of each tap's 10 x 10 um source.
 
-.. table:: Supply taps and their currents at the MBIST load, run 19
+.. table:: Supply taps and their currents at the MBIST load, run 21 (``make tap-currents``)
 
    ====  ==========  =================  =================
    tap   x (um)      VDD current (mA)   VSS current (mA)
@@ -102,7 +104,7 @@ The totals equal the power below at 1.2 V. The specification's IR limit
 holds at 1.25 times this load, which is 242 mA for each rail, or about
 48 mA a tap on average.
 
-.. table:: Power and static IR drop, run 19
+.. table:: Power and static IR drop, run 21
 
    ===========================================  ===================  ============
    figure                                       measured             limit
@@ -135,22 +137,22 @@ registers, with the lanes' insertion, arrive with the top's.
 Insertion and skew were measured over all sinks of the flattened
 hierarchy, on the mean of early and late arrival as sign-off takes skew.
 
-.. table:: Core clock arrival across the hierarchy, run 19, flat timing, func, slow corner (ns)
+.. table:: Core clock arrival across the hierarchy, run 21, flat timing, func, slow corner (ns)
 
    ==========================  ======  ========  ======
    sinks                       count   earliest  latest
    ==========================  ======  ========  ======
-   top registers               5,237   4.335     4.839
-   top SRAM clock pins         4       4.540     4.711
-   registers of each lane      5,675   4.419     4.871
-   SRAM clock pins of a lane   12      4.587     4.878
+   top registers               5,237   4.329     4.831
+   top SRAM clock pins         4       4.547     4.705
+   registers of each lane      5,675   4.417     4.870
+   SRAM clock pins of a lane   12      4.585     4.876
    ==========================  ======  ========  ======
 
-Over all 27,989 sinks the insertion is 4.878 ns (the BIST clock of lane 0's
-TTI buffer 1) and the skew 0.543 ns (the earliest is
+Over all 27,989 sinks the insertion is 4.876 ns (the BIST clock of lane 3's
+TTI buffer 1) and the skew 0.548 ns (the earliest is
 ``u_scheduler.now[7]``), against the specification's 5.1 ns and 0.7 ns.
 Taken early against late, with the 5% derate on both sides, the arrivals
-span 4.117 to 5.123 ns. This is shown and not judged.
+span 4.111 to 5.122 ns. This is shown and not judged.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -183,23 +185,25 @@ within 8.51 ns, from ``ring_rst_n`` within 40 ns and from ``tap_trst_n``
 within 50 ns. Inputs were timed with an sg13g2_buf_4 driver and outputs with
 a 20 fF load.
 
-.. table:: Reference arrival for the budgets, run 19 (mean of early and late, ns)
+.. table:: Reference arrival for the budgets in the hand-off SDC, run 21 (mean of early and late, ns)
 
-   ==========  =====================  =====  =======  =====  ======================================
-   clock       modes                  slow   typical  fast   reference register at the slow corner
-   ==========  =====================  =====  =======  =====  ======================================
-   clk         func, capture, mbist   4.551  2.907    1.977  ``u_scheduler.emit_context[172]``
-   ring_clk    func, mbist            3.587  2.278    1.542  ``u_ring_station.response_data[14]``
-   scan_clk    capture                3.810  2.400    1.628  ``u_ring_station.response_data[14]``
-   scan_clk    shift                  4.429  2.825    1.919  ``u_symbol_input.buffer[86]``
-   tap_tck     all                    2.730  1.768    1.220  ``u_tap.state[7]``
-   ==========  =====================  =====  =======  =====  ======================================
+   ==========  =====================  =====  =======  =====  ===========================================
+   clock       modes                  slow   typical  fast   reference register
+   ==========  =====================  =====  =======  =====  ===========================================
+   clk         func, capture, mbist   4.550  2.911    1.978  ``u_tfci_store.g_entry[9].entry_cfn[7]``
+   ring_clk    func, mbist            3.590  2.279    1.543  ``u_ring_station.busy_data[11]``
+   scan_clk    capture                3.818  2.405    1.631  ``u_ring_station.busy_data[11]``
+   scan_clk    shift                  4.431  2.824    1.927  ``u_symbol_input.current_length[7]``
+   tap_tck     all                    2.746  1.780    1.229  ``u_tap.state[7]``
+   ==========  =====================  =====  =======  =====  ===========================================
 
-The reference is chosen again for each corner, so another register can
-stand at the typical and fast corners (at the fast corner,
-``u_merger.g_slot[1].entry[80]`` for ``clk``). In run 19 the 341 registers at
-the ``clk`` ports lie within 0.285 ns of the reference arrival at the slow
-corner.
+The hand-off SDC takes one reference register for all three corners,
+picked over the three corners together. Sign-off picks the reference again
+at each corner, so its register can differ. In run 21 its slow-corner
+reference for the top's func setup was ``u_scheduler.g_queue[2].tail[1]``,
+with a late arrival of 4.780 ns. In run 19 the 341 registers at
+the ``clk`` ports lay within 0.285 ns of the reference arrival at the slow
+corner. This was not measured again in run 21.
 
 Resets
 ------
@@ -312,7 +316,7 @@ lockup latch (sg13g2_dllrq_1) sits wherever a chain passes from one clock
 domain or clock-gate branch to another. It adds no shift cycle, and the
 chain file lists it after the cell that it follows.
 
-.. table:: Scan chains of run 19's final netlists
+.. table:: Scan chains of run 21's final netlists
 
    ========  =============================  ==========  ==============
    chain     owner                          scan cells  lockup latches
@@ -327,7 +331,7 @@ chain file lists it after the cell that it follows.
    4k + 7    lane k                         1,409       0
    ========  =============================  ==========  ==============
 
-Run 19 has 28,019 scan cells (27,682 on ``clk`` and 337 in the ring
+Run 21 has 28,019 scan cells (27,682 on ``clk`` and 337 in the ring
 station) and 256 lockup latches. The chains are within 2.7% of the longest,
 and the scan shift simulation on the final netlists passed through all 20
 chains.
@@ -419,7 +423,7 @@ The sequence is:
 #. Check bits 17:0 and the cycle count, then pulse ``rst_n`` and write the
    tables again.
 
-.. table:: MBIST results, run 19
+.. table:: MBIST results, run 21
 
    ====================================================  ================  ===========  ======
    case                                                  where             MBIST_STAT   cycles
@@ -451,16 +455,16 @@ design. Sign-off judged it one level at a time:
   pins.
 * The kit's SRAMs are black boxes at both levels.
 
-.. table:: Layout checks, run 19
+.. table:: Layout checks, run 21
 
    ===============================  ==================================  ==========================================
    check                            lane                                top
    ===============================  ==================================  ==========================================
    GDS against the routed database  0 shapes missing, 0 cells differ    0 shapes missing, 0 cells differ
-   DRC, 862 rules                   0 violations                        0 violations
-   LVS, instances / nets / ports    93,658 / 37,446 / 240               85,586 / 36,402 / 249
+   DRC, 862 rules (recorded runs)   0 violations                        0 violations
+   LVS, instances / nets / ports    93,658 / 37,446 / 240               85,575 / 36,413 / 249
    LVS opens, shorts                0, 0                                0, 0, and 0 faults at lane and SRAM edges
-   antenna                          0 nets                              0 nets, lane inputs not checked
+   antenna                          0 nets                              0 nets, lane gates included
    density                          not checked                         not checked
    ===============================  ==================================  ==========================================
 
@@ -470,10 +474,18 @@ antenna check see the lane gates that top nets reach. The top's global
 route also places a diode beside each lane input and beside each top gate
 that a lane output drives. ``make signoff`` runs the kit's antenna deck on
 the top's GDS, lanes included, as shipped and in a strict reading in which
-a diffusion protects a gate only once the layers built so far join it. In
-run 19's GDS the strict reading flagged one top buffer at (3262.5, 938.1) um
-with a cumulative ratio of 200.29 against 200. The top's ECO rounds now
-repair against 95% of each cumulative limit, which clears that gate.
+a diffusion protects a gate only once the layers built so far join it. The
+top's ECO rounds repair against 95% of each cumulative limit.
+
+On run 21's GDS the deck as shipped finds no marker. The strict reading
+flags one lane gate, the input of the hold buffer ``hold15014`` that lane 1
+has at its pin ``in_data[41]``, with a cumulative ratio of 212.31 against
+200 from Metal4 up (two gate shapes, eight markers). The chip team should
+take this gate as unprotected under that reading. check_antennas passes
+the net, because it has diodes: the pin is on bit 41 of the symbol bus that
+the top shares among the four lanes, with a diode beside each lane input.
+The strict reading counts a diode only once the layers built so far join
+it to the gate, and at Metal4 lane 1's gate is not yet joined to one.
 
 Drawn shapes reach up to 0.63 um beyond the outline: the Metal1 rails and
 the contacts of the fill cells in the rows at the die edge. The chip keeps
@@ -484,7 +496,7 @@ Hand-off views
 
 ``make handoff`` on a clean checkout builds both levels, signs them off and
 writes the views into ``build/handoff``. It runs the whole flow and takes
-hours (run 19 took 2 h 32 min to the end of its checks).
+hours (run 21 reached the top's sign-off in 2 h 28 min).
 
 .. code-block:: text
 
@@ -512,11 +524,14 @@ data.
 Not run
 -------
 
-These checks were not run on run 19, or not at the chip's conditions:
+These checks were not run on run 21, or not at the chip's conditions:
 
 * DRC of the merged GDS as one flat layout. The chip's DRC will be the first
   to see the lanes' shapes and the top's together.
 * The density rules. The block carries no metal fill.
+* The kit's extra DRC rules in the release runs. On a release run of over
+  10,000 cells sign-off runs 590 of the deck's rules, and the recorded runs
+  of both levels ran all 862 with no marker.
 * The clock across the hierarchy at the typical and fast corners. Only the
   top's arrivals are given there.
 * Pattern generation and fault coverage.

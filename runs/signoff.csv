@@ -36,16 +36,16 @@ drm_top,bench_mbist_cycles,5131
 drm_top,bench_mbist_end_ns,61521
 drm_top,bench_mbist_start_ns,13752
 drm_top,bench_uneven_frame_cycles,675
-drm_top,cell_area_um2,675806
+drm_top,cell_area_um2,676200
 drm_top,core_area_um2,9.07507e+06
 drm_top,die_area_um2,9.07507e+06
-drm_top,excepted_endpoints,23472
+drm_top,excepted_endpoints,23468
 drm_top,exceptions,61
-drm_top,hold_slack_ns,0.053624
+drm_top,hold_slack_ns,0.050613
 drm_top,max_delays_ns,98.51
 drm_top,period_ns,8.51
-drm_top,power_mw,232.359
-drm_top,setup_slack_ns,0.223209
+drm_top,power_mw,232.357
+drm_top,setup_slack_ns,0.252728
 drm_top,synth_cells,29044
-drm_top,timed_endpoints,70756
-drm_top,wire_length_um,3.723e+06
+drm_top,timed_endpoints,70754
+drm_top,wire_length_um,3.72944e+06
