@@ -339,3 +339,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - not run
      - not run
+   * - `run 21 <run21_release.rst>`_
+     - drm_lane
+     - ae12579
+     - make release from an empty build folder at ede4c20: lane as in run 19, signed off on the release bars (PASS, 30 checks)
+     - +0.167
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 681,420
+   * - `run 21 <run21_release.rst>`_
+     - drm_top
+     - ae12579
+     - same run, finished by hand after make's worst-paths step restarted sign-off: first release run FAIL on record only (excepted endpoints 23,468 against 23,472), recorded run PASS, release run at 23e563d PASS (31 checks); every project check passes but the strict antenna deck (1 lane gate at 212.31); hand-off written and read back
+     - +0.253
+     - 0.00
+     - +0.051 (fast)
+     - 0
+     - 0 after each ECO route; sign-off DRC clean
+     - 676,200

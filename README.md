@@ -10,39 +10,45 @@ row by row to the channel decoders. Four identical hardened lanes
 (`drm_lane`) sit under the top (`drm_top`), with 18 SRAMs, full scan,
 launch-on-capture test clocking and MBIST through an IEEE 1149.1 TAP.
 
-![drm_top of run 19: four lanes in a 2x2 array around the spine, the table memories in the spine, the top's supply straps over the whole die, clock and test pins at the southwest corner](runs/images/run19_drm_top.png)
+![drm_top of run 21: the four lanes in a 2x2 array with their SRAMs along their north and south edges, the spine of top logic between the lane rows with the two table memories, and the clock column along the west edge](runs/images/run21_drm_top.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review of the plan is [doc/design_review.rst](doc/design_review.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), the
+review of the plan is [doc/design_review.rst](doc/design_review.rst), and
+the notes for chip integration are
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Run 20 (commit c3b8e30) was to be release 1.0. It built both levels with
-antenna data in the lane's abstract and the new antenna margin in the top's
-ECO, but stopped without a sign-off, because `signoff run` refuses
-`--release` together with `--record`, and the antenna deck stage wrote no
-report (relative path, fixed since). Release 1.0 is not made, no `v1.0` tag
-exists, and `make handoff` has not yet completed. The figures below are
-still run 19's (commit cdcf2c1). Record: runs/run20_release_attempt.rst.
+Release 1.0 is not made, and no `v1.0` tag exists, because one project
+check fails: the kit's antenna deck in its strict reading flags one lane
+gate on the top's GDS (212.31 against 200, see Open), so `make signoff`
+fails at its antenna stage and the design is not signed off by the
+project's own rule.
 
-Run 19 built both levels from an empty build folder with `make -k -j3
-THREADS=12 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record signoff` at commit
-cdcf2c1, on the RTL of ae12579, and ended without an error. Both levels
-give SIGNOFF PASS in all four modes at both corners (lane 28 checks, top
-30). Every project check passes on run 19's final data: flat timing of the
-whole hierarchy, the clock across the hierarchy (insertion 4.878 ns, skew
-0.543 ns), utilization of both levels, hold buffers, chains and lockup
-latches, the scan hand-off, scan shift through all 20 chains, MBIST from
-the TAP, the four-state run and the floorplan rules. The design is signed
-off at this commit.
+Run 21 is `make release` from an empty build folder at commit ede4c20,
+finished by hand after a fault of the Makefile (its worst-paths step
+started both sign-off runs again). The top's first release run failed
+only its record check, since the excepted endpoints had moved from run 19's
+23,472 to 23,468, so the release now follows a recorded run of the same
+build whose `runs/signoff.csv` is committed. Its figures are in this
+README, and `runs/signoff.csv` holds its recorded runs. Closed in run 21:
 
-Run 18, at 55939a0, rebuilt the top's clock tree, which brought the skew
-across the hierarchy from 0.849 to 0.542 ns and the top's utilization from
-56.3% to 54.8%. Its top missed hold in shift by 0.002 ns on one endpoint,
-which run 19's ECO rounds repair.
+* SIGNOFF PASS at drm_lane and drm_top in all four modes at both corners,
+  in recorded runs and on the release bars (`signoff run --release`, the
+  top's at commit 23e563d), with both outline goals met.
+* Every other project check passes: flat timing, the clock across the
+  hierarchy, hold buffers, floorplan, chains, scan hand-off, scan shift
+  through all 20 chains, MBIST from the TAP, the four-state run, the worst
+  path excerpts and the kit's antenna deck as shipped.
+* The hand-off in `build/handoff` (views of both levels, SDC by mode, scan
+  and MBIST procedures, integration notes, MANIFEST at commit 23e563d)
+  was written and read back, and the read-back fails on planted views.
 
-Figures are from run 19 unless the row names another run.
+Open: the strict antenna marker, and with it release 1.0 and the tag. Run
+record: runs/run21_release.rst.
+
+Figures are from run 21 unless the row names another run.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -54,37 +60,45 @@ Figures are from run 19 unless the row names another run.
 | mutants caught, control logic (top / lane draw) | 70% | 85% / 100% | same |
 | coverage, lines / branches, top | 90% / 90% | 99.93% / 99.83% | same |
 | coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | same |
-| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (28 checks) | lane sign-off |
+| SRAMs | 18 | 18 (4 in each lane, 2 in the spine) | sign-off's macro check of both levels |
+| placed cells, lane / top | about 17,000 / about 12,000 | 37,123 / 36,804, over the estimate | sign-off's placement figures |
+| placed cells, whole hierarchy | about 80,000 | 185,296 (36,804 + 4 x 37,123), over the estimate | same |
+| synthesized logic cells over the hierarchy (sign-off's `all_levels_cells`) | | 140,550 (26,194 + 4 x 28,589) | top sign-off |
+| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (30 checks on the release bars, 29 in the recorded run) | lane sign-off |
+| lane die area | at most 1,925,000 um2 | 1,924,919 um2 (2,087.04 x 922.32 um) | lane sign-off, goal `die_area_um2` |
 | lane setup / hold | 0 / 0 | +0.167 / +0.032 ns | same |
 | lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.962 ns / 0.452 ns | same |
 | lane power, MBIST / full-load window | | 50.38 mW / 45.12 mW | lane sign-off and its workload run |
 | lane IR drop at the MBIST load | 0.5% of the 2% | 0.041% | lane sign-off |
 | lane utilization | 52% within 2 points | 53.1% | `check_floorplan.py --final` |
 | lane hold buffers | under 10% of cell area | 1.43% (597 cells) | `scripts/hold_buffers.py` |
-| top sign-off, four modes, both corners | SIGNOFF PASS | PASS (30 checks) | top sign-off |
-| top setup / hold | 0 / 0 | +0.223 / +0.054 ns (hold at the fast corner, every mode) | same |
+| top sign-off, four modes, both corners | SIGNOFF PASS | PASS (31 checks on the release bars, 30 in the recorded run) | top sign-off |
+| top die area | at most 9,076,000 um2 | 9,075,070 um2 (4,264.32 x 2,128.14 um) | top sign-off, goal `die_area_um2` |
+| top setup / hold | 0 / 0 | +0.253 / +0.051 ns (hold at the fast corner, every mode) | same |
 | top clocks (slew, port skew), lane abstract | clean | pass | same |
 | top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same |
-| top routing, antennas | clean | pass; the strict reading of the kit's antenna deck flags one gate at 200.29 on run 18's GDS (see Open) | same |
-| top DRC (lanes as black boxes, signed off at their level) | clean | clean | same |
+| top routing, antennas | clean | pass; check_antennas now sees the lane gates through the lane's abstract | same |
+| kit antenna deck on the top's GDS, lanes included, as shipped and strict | no marker | as shipped: 0 markers; strict: **fails**, 8 markers on one lane gate (lane 1, `in_data[41]`, 212.31 against 200) | `make antenna-deck` |
+| top DRC (lanes as black boxes, signed off at their level) | clean | clean (590 rules: on a release run of over 10,000 cells sign-off leaves out the kit's extra rules) | same |
 | top LVS | clean | pass | same |
 | top IR drop from the five north taps per rail | 1.1% of the 2% | 0.69% | same |
 | top power, MBIST load | | 232.4 mW (4 x 50.4 mW lanes) | same |
 | top power, full-load window | lighter than MBIST | 38.3 mW of the top's own; with the lanes' 4 x 45.1 mW, 218.7 mW by hand | `make power-workload-top` |
-| top utilization | 54% within 2 points | 54.8% | `check_floorplan.py --final` |
-| top hold buffers | under 10% of cell area | 0.58% (235 cells) | `scripts/hold_buffers.py` |
-| die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004), 9.075 mm2 | `check_floorplan.py --final` |
+| top utilization | 54% within 2 points | 54.9% | `check_floorplan.py --final` |
+| top hold buffers | under 10% of cell area | 0.57% (230 cells) | `scripts/hold_buffers.py` |
+| die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004) | `check_floorplan.py --final` |
 | channel between lane columns | at most 30 um | 29.76 um | same |
 | scan chains within 10% of the longest | 10% | 1,371 (top) to 1,409 (lane), 2.7% | `scripts/chain_check.py` |
 | scan shift through all 20 chains | every chain | pass, 1,665 shift cycles | `scripts/scan_shift_sim.py` |
 | MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; faults planted on port A and port B of lane 0's frame buffer 0 reported | `scripts/mbist_sim.py` |
 | four-state simulation after reset | no unknown control output | pass (415 cycles from mid-reset) | `scripts/four_state_sim.py` |
 | flat timing of the hierarchy, both corners, four modes | 0 / 0 | pass: setup +0.167 ns, hold +0.036 ns | `scripts/flat_timing.py` |
-| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.878 ns / 0.543 ns | `scripts/clock_hierarchy.py` |
+| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.876 ns / 0.548 ns | `scripts/clock_hierarchy.py` |
 | chains, lockup latches, scan hand-off on the final netlists | as required | pass, 256 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py` |
+| hand-off views read back | every view read by its tool | pass (GDS, LEF, Liberty at three corners in two modes, netlists with the SDC of each mode) | `scripts/handoff_readback.py` |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
-both levels in `runs/signoff.csv`, from run 19.
+both levels in `runs/signoff.csv`, from run 21.
 
 ## RTL freeze
 
@@ -103,18 +117,34 @@ limits as the outline.
 
 ## Open
 
-* Run 19's GDS was not read with the strict antenna deck (about 36
-  minutes). Its layout differs from run 18's only in the ECO rounds' cells.
-* The kit's antenna deck, read strictly as the platform notes advise (a
-  driver that only a higher metal joins does not protect a gate), flagged
-  576 gates at the lanes' pin fields in run 11's GDS, which neither
-  check_antennas nor sign-off's antenna check sees, since the lane's
-  abstract carries no antenna areas. The top's global route stage puts a
-  diode beside every lane input and beside every top gate that a lane
-  output drives. On run 18's GDS (36 minutes) the strict deck flags one
-  gate, at (3262.5, 938.1) um, with a cumulative ratio of 200.29 against
-  200 (run 17: one gate at 200.56), which the platform notes let stand (up
-  to 220). No diode was added at that gate.
+* The kit's antenna deck in the strict reading flags one lane gate on run
+  21's GDS: the hold buffer `hold15014` at lane 1's pin `in_data[41]`, with
+  a cumulative ratio of 212.31 against 200 from Metal4 up. The deck as
+  shipped finds nothing, and so do check_antennas and sign-off's antenna
+  check. `make antenna-deck` fails on it, so `make signoff` fails, and the
+  release is not made. check_antennas passes the net (bit 41 of the
+  symbol bus, shared by the four lanes) because it carries the diodes that
+  the top puts beside the lane inputs, while the strict reading counts a
+  diode only once the layers built so far join it to the gate, and at
+  Metal4 lane 1's gate is not yet joined to one. The ECO's 95% margin
+  therefore cannot reach it. Run 19's GDS had one other marker (a top
+  buffer at 200.29), which that margin cleared.
+* The top registers lane 1's `out_valid` only after merger logic, not next
+  to the lane's pins as the plan has it (worst path across the lane port,
+  +0.581 ns). Found by reading run 21's paths. The RTL is unchanged.
+* Drawn shapes reach up to 0.63 um beyond the top's outline (the Metal1
+  rails and fill-cell contacts at the row ends). The integration notes ask
+  for a halo of 1 um.
+* The top's VSS taps lie on the strap south of the northmost VDD strap.
+* The top's timing views come with view SDCs for func only, because the
+  shift SDC names internal cells.
+* The hand-off SDC picks its budget reference registers over all three
+  corners together, where sign-off picks them at each corner (top func,
+  slow: 4.550 ns mean at the hand-off's register, against sign-off's own
+  register).
+* OpenROAD does not read the partial metal areas in the lane's abstract.
+* On release runs of over 10,000 cells sign-off runs 590 of the kit's DRC
+  rules and leaves out the extra rules.
 * `make power-workload-top` counts the lanes at nothing, because sign-off
   takes a lane's power only from a lane run that says PASS, and the lane's
   workload figure comes from a run of power and IR alone. A full sign-off
@@ -140,7 +170,7 @@ limits as the outline.
   timing of run 17's top misses hold in shift by up to 0.165 ns on 44
   endpoints at the fast corner (`access_wdata` to `reg_wdata`), so it
   stays.
-* Mutant survivors without a test, in the draw of runs 17 and 18 (RTL of
+* Mutant survivors without a test, in the draw of runs 17 to 21 (RTL of
   ae12579): the top's 5, 25, 26, 91, 95 and 99 and the lane's 8, 16, 26 and
   27. In CI's run of 976a558 the check proved the top's 26 equivalent. In
   runs 17 and 18 it proves two other mutants equivalent and counts 26 as a
@@ -191,6 +221,7 @@ netlist.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC by mode, and the scan hand-off, in `build/handoff` |
 | `make record` | a recorded sign-off run of each level on the build, which renews `runs/signoff.csv` |
 | `make -k -j3 THREADS=12 RUN=name release` | `make handoff` on `signoff run --release` at both levels, after the record of the same build is committed |
+| `make tap-currents` | current through each supply tap of the top at the signed-off load, from sign-off's IR run |
 | `make gatesim gatesim-bad-inputs` | scan shift, MBIST from the TAP and four-state runs on the final netlists, and their planted faults |
 | `make phys-checks phys-bad-inputs` | flat timing, clock across the hierarchy, hold buffers, outline, chains, scan hand-off, and their planted faults |
 | `make known-misses` | cases that fail on the RTL and stand in `signoff/pending` (none at present) |
