@@ -81,7 +81,7 @@ $(BUILD)/%/7_placed.odb: $(BUILD)/%/6_scan_stitch.odb flow/detail_place.tcl $(CO
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/7_placed.odb flow/clock_tree.tcl $(COMMON)
 	$(call run_stage,$*,flow/clock_tree.tcl,8_cts)
 
-$(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb flow/global_route.tcl $(COMMON)
+$(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb flow/global_route.tcl flow/pin_buffers.tcl $(COMMON)
 	$(call run_stage,$*,flow/global_route.tcl,9_global_route)
 
 # PLACED TIMING
@@ -100,7 +100,7 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb flow/detail_route.tcl $(C
 	$(call run_stage,$*,flow/detail_route.tcl,10_route)
 
 # The lane's ECO repairs on its routed database as extracted and routes every wire again.
-$(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb flow/eco.tcl $(COMMON)
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb flow/eco.tcl flow/pin_buffers.tcl $(COMMON)
 	$(call run_stage,$*,flow/eco.tcl,11_eco)
 
 # At the top the ECO repairs on the routed wires as extracted and routes again only the nets that it

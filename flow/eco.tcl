@@ -49,6 +49,9 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # above zero by a margin of its own.
 repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists eco_input_diodes] && $eco_input_diodes} {
+    protect_input_pins eco
+}
 detailed_placement -max_displacement $legal_displacement
 
 # Every signal wire is routed again, from a new global route. Rerouting only the nets whose pins changed

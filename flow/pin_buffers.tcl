@@ -214,6 +214,41 @@ proc protect_lane_edges {prefix lane_master} {
     return $count
 }
 
+# LANE INPUT PINS
+# In run 21 the top's diode beside lane 1's in_data[41] joined the net only through Metal5, so the kit's
+# antenna deck, read strictly, saw the lane's first gate at 212.31 from Metal4 up (200 allowed) although
+# check_antennas counted the diode. Each lane input therefore gets a diode of its own beside its pin,
+# inside the lane, after the last hold repair, so that the lane's own short wires join it to the gate
+# whatever route the top takes. Clock inputs are left alone.
+proc protect_input_pins {prefix} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set core [$block getCoreArea]
+    set inset [ord::microns_to_dbu 3.0]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [$bterm getBBox]
+        set x [expr {min(max([$pin xMin], [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set y [expr {min(max([$pin yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
+        set cell [odb::dbInst_create $block $diode "${prefix}_input_diode_$count"]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr count
+    }
+    puts "$prefix: $count diodes at the input pins"
+    return $count
+}
+
 # CLOCK FANOUT
 # Hung on the driver's input, the far pins' buffers added loads to the net above, and run 10's top had
 # 20 clock buffers over the Liberty fanout limit of 8 (18 at worst). On a net over the limit, the two

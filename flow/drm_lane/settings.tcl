@@ -63,3 +63,4 @@ set eco_slew_margin 20
 set eco_clock_reach 150.0
 set eco_clock_buffer sg13g2_buf_8
 set eco_sram_buffer sg13g2_buf_4
+set eco_input_diodes 1
