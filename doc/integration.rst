@@ -224,13 +224,16 @@ required, and each can be asserted alone.
      - core and the four lanes (``clk``), each lane with a local
        synchronizer
      - ``sym_ready`` and ``dec_valid`` are 0 and ``tfci_`` is ignored while
-       ``rst_n`` is low and in the first cycle after the release, so the
-       first beat can be taken in the second cycle. A ring request for a
-       register or table is answered with status 3 and not executed. A
+       ``rst_n`` is low. ``tfci_`` is also ignored in the first two cycles
+       after the release. The reset clears ``CONTROL``, so ``sym_ready``
+       stays 0 until bit 0 of ``CONTROL`` is set again. A ring request for
+       a register or table is answered with status 3 and not executed. A
        write that was crossing into the core when the reset began is also
        answered 3 but may have been done, so the host reads it back. A
-       running MBIST is abandoned and its status cleared. The ring station
-       goes on forwarding packets.
+       running MBIST is abandoned, and the MBIST status is cleared even
+       after done, so MBIST_STAT is read before the reset. Any table row
+       may have changed (below). The ring station goes on forwarding
+       packets.
    * - ``ring_rst_n``
      - ring station (``ring_clk``)
      - Packets that arrive are lost and ``ring_out_valid`` is 0. A request
@@ -258,9 +261,17 @@ The chip must keep these rules:
 In scan mode ``rst_n`` and ``ring_rst_n`` bypass their synchronizers and
 are held high through the patterns. At power-up we assert all three resets
 with ``clk`` and ``ring_clk`` running, release them, run MBIST if wanted and
-then pulse ``rst_n`` again, since MBIST destroys the tables. The tables and
-``LANE_MAP`` are then written over the ring before bit 0 of ``CONTROL`` is
-set.
+then pulse ``rst_n`` again, since MBIST destroys the tables.
+
+After every ``rst_n`` the tables, ``LANE_MAP`` and ``TFCI_TIMEOUT`` are
+written again over the ring before bit 0 of ``CONTROL`` is set. The table
+memories are not reset, and their contents are not guaranteed over
+``rst_n``. The reset clears the core's reset synchronizer as it falls, and
+with it the ring's table request (``tab_req``) and the scheduler's request
+and address flops, which drive the macros' enable, write enable and
+address through logic. An ``rst_n`` asserted during a table access, which
+under traffic comes with every frame, can therefore change these controls
+inside the macro's setup and hold window and leave any row changed.
 
 Test
 ----

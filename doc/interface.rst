@@ -28,10 +28,13 @@ sym_user[5:0]       in    user, read on the first beat
 sym_cfn[7:0]        in    CFN, read on the first beat
 ==================  ====  ==================================================
 
-``sym_ready`` is a register output. It is low while ``rst_n`` is asserted,
-during MBIST and while the beat buffer is full. The buffer is full when the
-frame at its head cannot go on: its lane has no free frame buffer, or no
-lane is enabled for its user (such a frame is then taken and discarded).
+``sym_ready`` is a register output. It is low while bit 0 of ``CONTROL`` is
+clear, during MBIST and while the beat buffer is full. The beat buffer
+holds three beats. It fills when the frame at its head has no free frame
+buffer in its lane, so up to three beats, the stopped frame's first beat
+included, are taken before ``sym_ready`` falls. A frame of a user without
+an enabled lane never fills it, because such a frame is taken and
+discarded.
 A beat with ``sym_valid`` low is ignored whatever its other inputs. The
 first beat of a frame must have ``sym_first``; a beat with ``sym_first``
 inside a frame ends the previous frame there (its length is counted so far)
@@ -142,38 +145,60 @@ written). The status is 0 for success, 1 (busy) for a request that arrives
 while an earlier one is still being answered (the request is not
 executed), 2 for an address that is not in the map (reads return 0), and 3
 when the core is in reset. A request that arrives while the core is held
-in reset is not executed. A request that is crossing into the core domain
+in reset is not executed and is answered 3 whatever its address, so 3
+takes precedence over 2. A request that is crossing into the core domain
 when a core reset begins is also answered 3, but a write among these may
 already have been done, so the host reads the location back after the
-core leaves reset before relying on it. A response leaves when the
-access is complete and no forwarded packet is leaving. A packet that arrives
-for forwarding while a response leaves is delayed in an eight-byte buffer.
-The host keeps one request in flight to this station.
+core leaves reset before relying on it.
+
+A response starts once the access is complete and the station's
+eight-byte buffer is empty, at a boundary between forwarded packets. The
+packets that arrive while it leaves wait in the buffer. They leave 11
+``ring_clk`` cycles after they arrive instead of 3, and so do the packets
+behind them, until a gap in the incoming stream empties the buffer. The
+host's own next request to this station is such a gap, because it is not
+forwarded. The host keeps one request in flight to this station.
 
 Registers
 ---------
 
 Addresses are 16-bit word addresses and data is 32 bits. Registers are in
-the core domain and reset by ``rst_n``.
+the core domain and reset by ``rst_n``. The table memories are not reset,
+and an ``rst_n`` that falls during a table access can change any row. After
+every ``rst_n`` the tables, ``LANE_MAP`` and ``TFCI_TIMEOUT`` are therefore
+written again before bit 0 of ``CONTROL`` is set.
 
 ==========  =================  ====  ====================================
 address     name               type  meaning
 ==========  =================  ====  ====================================
 0x0000      ID                 RO    0x44524D01
 0x0001      CONTROL            RW    bit 0 enable: frames are taken only
-                                     when set (reset 0)
+                                     when set (reset 0). Cleared inside a
+                                     frame, it stops the input at the
+                                     next beat, and the frame goes on
+                                     when it is set again
 0x0002      ERROR              W1C   error bits, below
 0x0003      TFCI_TIMEOUT       RW    bits 23:0, cycles (reset 0x00FFFF)
-0x0004      DROP_COUNT         RO    dropped frames, 16 bits, saturating,
-                                     cleared by writing any value
-0x0005      FRAME_COUNT        RO    frames sent to lanes, 16 bits,
-                                     wrapping
+0x0004      DROP_COUNT         RO    dropped frames, including those
+                                     discarded at the input because their
+                                     user has no enabled lane, 16 bits,
+                                     saturating, cleared by writing any
+                                     value
+0x0005      FRAME_COUNT        RO    frames sent to lanes and not
+                                     dropped, 16 bits, wrapping
 0x0008-B    REGION_RESERVED    RO    lane 0 to 3, bit r for region r
 0x0040-7F   LANE_MAP[u]        RW    bits 1:0 lane, bit 2 enable
 0x0100-1FF  RMPARAM[w]         RW    rate-matching parameter word w
 0x0200-3FF  TFCS[r].lo/hi      RW    row r at 0x200 + 2r (bits 31:0) and
                                      0x201 + 2r (bits 63:32)
 ==========  =================  ====  ====================================
+
+A write to ID, FRAME_COUNT or REGION_RESERVED is answered with status 0 and
+changes nothing. Register bits outside the fields above read 0: CONTROL
+31:1, ERROR 31:8, TFCI_TIMEOUT 31:24, DROP_COUNT and FRAME_COUNT 31:16, and
+LANE_MAP 31:3. Table words keep every bit written, unused fields included
+(bits 31:29 of a channel word and bit 31 of a user word in RMPARAM, and
+bits 63:27 of a TFCS row).
 
 ERROR bits, each set by the event and cleared by writing 1:
 
@@ -213,13 +238,15 @@ Where requests meet
 * A frame whose TTI region is still reserved waits in its frame buffer. The
   lane's later frames wait behind it, and other lanes go on.
 * Each port while its domain is in reset: ``sym_ready`` and ``dec_valid``
-  are 0 and ``tfci_`` is ignored while ``rst_n`` is low and in the first
-  cycle after its release. The first beat can be taken in the second cycle
-  after the release. ``ring_out_valid`` is 0 while ``ring_rst_n`` is low,
-  and a packet whose first byte arrives in the first ``ring_clk`` cycle
-  after the release is handled. The host keeps ``ring_in_valid`` low while
-  ``ring_rst_n`` is low and in the cycle in which it rises. The TAP is in Test-Logic-Reset while
-  ``tap_trst_n`` is low.
+  are 0 and ``tfci_`` is ignored while ``rst_n`` is low. ``tfci_`` is also
+  ignored in the first two cycles after the release, counting the first
+  rising edge of ``clk`` after it as cycle 1, and TFCIs are taken from
+  cycle 3. ``rst_n`` clears ``CONTROL``, so ``sym_ready`` stays 0 until
+  software sets bit 0 again. ``ring_out_valid`` is 0 while ``ring_rst_n``
+  is low, and a packet whose first byte arrives in the first ``ring_clk``
+  cycle after the release is handled. The host keeps ``ring_in_valid`` low
+  while ``ring_rst_n`` is low and in the cycle in which it rises. The TAP is
+  in Test-Logic-Reset while ``tap_trst_n`` is low.
 
 MBIST through the TAP
 ---------------------
@@ -230,7 +257,9 @@ The instruction register is 4 bits and captures 0b0101.
 instruction  code    data register
 ===========  ======  =======================================================
 IDCODE       0b0001  32 bits, 0x0D4A0001 (selected after reset)
-MBIST_START  0b1000  1 bit; Update-DR with 1 starts MBIST on all 18 macros
+MBIST_START  0b1000  1 bit; Update-DR with 1 starts MBIST on all 18 macros.
+                     Ignored while MBIST runs, and the running MBIST
+                     finishes with its own result
 MBIST_STAT   0b1001  32 bits, captured: bits 17:0 fail, bit 18 done,
                      bits 31:19 cycles taken (saturating at 8191)
 BYPASS       0b1111  1 bit (also every other code)

@@ -491,7 +491,13 @@ after the block's last beat has been sent, and show the next block, if its
 job has been taken, no later than three cycles after the cycle in which
 that beat is on the lane's pins. The merger reads a lane's pins again only
 after that, and it moves to the next lane when it sends a block's last
-credit, so blocks of different lanes follow each other without a gap.
+credit. A lane is therefore started again no earlier than 10 cycles after
+the merger sent the last credit of its previous block, so on ``dec_`` a
+lane's next block begins at least 11 cycles after the last beat of its
+previous one. Blocks of other lanes fill these cycles where they are ready.
+Even when the next lane's block is ready, a block of n beats can be
+followed by up to 10 - n idle cycles, for example when two lanes with short
+blocks take turns.
 
 The job queue holds eight waiting jobs. An entry keeps only the base, the F
 code, the user, the channel and the region (26 bits), and is freed when the
@@ -649,11 +655,11 @@ Each reset is asserted asynchronously and released synchronously in its own
 domain. Each lane synchronizes ``rst_n`` locally. In scan mode every
 synchronized reset is replaced by its port through a bypass mux.
 
-* ``rst_n`` resets the core and the lanes. ``sym_ready`` is low and
-  ``dec_valid`` is low while it is asserted and until the first cycle after
-  the release. A ring request for core registers or tables is answered
-  with status ``core_reset`` while the core is in reset. A running MBIST is
-  abandoned.
+* ``rst_n`` resets the core and the lanes. ``sym_ready`` and ``dec_valid``
+  are low while it is asserted. It clears ``CONTROL``, so ``sym_ready``
+  stays low until software sets bit 0 again. A ring request for core
+  registers or tables is answered with status ``core_reset`` while the core
+  is in reset. A running MBIST is abandoned.
 * ``ring_rst_n`` resets the ring station. Packets arriving then are lost and
   ``ring_out_valid`` is low. A request that has already crossed into the
   core domain completes there, and its response is not sent.
