@@ -199,11 +199,10 @@ Where requests meet
   scheduler read in that cycle is issued again in the next one. A scheduler
   read after a ring write of the same word returns the new value. Software
   changes a user's rows only while that user has no frames in flight.
-* A TFCI arriving while its user's frame is being scheduled: the scheduler
-  reads the store once when it starts the frame. A TFCI that arrives in the
-  same cycle or later is not seen by that frame and stays for the next
-  frame of the user (where it is stale or early by the rules of the
-  specification).
+* A TFCI and a frame of its user: the frame takes its TFCI as soon as both
+  are present, whatever the scheduler is doing. The outcome of a TFCI and a
+  frame that meet in one cycle, and the cycles from which ``TFCI_TIMEOUT``
+  counts, are given in the specification (Frame scheduling, TFCI store).
 * Ring access during MBIST: registers answer normally. Table accesses are
   answered with status 1 (busy) and do nothing.
 * Two lanes' blocks at the merger: the merger serves the lanes in

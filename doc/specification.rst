@@ -258,9 +258,9 @@ N_i + dN_i add up to the frame's length L.
 Frame scheduling
 ----------------
 
-The scheduler takes the lanes' oldest waiting frames in round-robin order
-and, for each frame, reads the user context, looks for the TFCI, reads the
-channel parameters and the TFCS rows, checks the frame, computes the
+The scheduler takes the lanes' oldest waiting frames whose TFCI is
+resolved in round-robin order. For each frame it reads the user context,
+the channel parameters and the TFCS rows, checks the frame, computes the
 accumulator parameters, and sends the frame's descriptors to its lane.
 
 The first segment of a frame takes about 13 cycles from its table reads to
@@ -277,30 +277,74 @@ registers, in which case it is read again.
 TFCI store
 ~~~~~~~~~~
 
-The store keeps the latest TFCI of each user with its CFN. A frame of CFN c
-uses a stored TFCI of the same CFN and clears the entry. A TFCI arriving for
-a user whose entry is still full replaces it and sets the ``tfci_replaced``
-error bit. A stored TFCI of an earlier CFN (c - s mod 256 in 1 to 128) is
-stale: it is discarded and the frame keeps waiting. The scheduler binds a
-TFCI to the oldest waiting frame of its user as soon as both are present,
-before any wait for credits or for a region, so the next frame's TFCI can
-never replace the TFCI of a frame that is still waiting.
+The store keeps the latest TFCI of each user with its CFN, for a frame that
+comes after its TFCI. The scheduler resolves the TFCI of every frame in its
+lane queues (two frames a lane) as soon as the frame and the TFCI are both
+present. It does not wait for the shared engine, for credits or for a
+region, so the next frame's TFCI can never replace the TFCI of a frame that
+is still waiting. Against a frame of CFN c, a TFCI of CFN s is:
+
+* the frame's own when s = c, and it is bound to the frame;
+* later when s - c mod 256 is in 1 to 127, and the frame becomes late;
+* stale when c - s mod 256 is in 1 to 128, and it is discarded while the
+  frame keeps waiting.
+
+The outcome (bound, late or timed out) is kept with the frame in its queue
+entry and is final. The engine takes up a lane's oldest frame only once its
+outcome is known, and a frame that waits for a reserved region keeps it.
+
+We resolve in two places:
+
+* A frame enters the queue in cycle S, the cycle after its last beat leaves
+  the symbol input's beat buffer. In that cycle it meets its user's store
+  entry. A matching entry is bound and emptied, a later one makes the frame
+  late and stays stored, and a stale one is emptied.
+* A TFCI is taken at ``tfci_`` and resolved in the next cycle. Every
+  waiting frame of its user in the queues is resolved by it, each on its
+  own. The TFCI is stored only if it neither was bound nor was stale for
+  one of them, so a later TFCI stays stored for the next frame.
+
+Races in one cycle are resolved as follows:
+
+* A frame entering the queue meets its store entry first. The TFCI resolved
+  in the same cycle counts for the frame only if the store entry left it
+  waiting.
+* A store entry that a frame empties in the cycle in which a new TFCI of the
+  user is stored holds the new TFCI, and ``tfci_replaced`` stays clear.
+* A TFCI resolved in the cycle in which the frame's time-out is found wins.
+
+A TFCI arriving for a user whose entry is still full replaces it and sets
+``tfci_replaced``. A TFCI that comes after its frame was resolved goes to
+the store like any other, where the next frame finds it stale.
+
+``TFCI_TIMEOUT`` counts from cycle S. When the lane has a free frame buffer,
+S comes two or three cycles after the frame's last beat is taken at
+``sym_``. A frame of up to three beats can be taken whole into the beat
+buffer while its first beat waits for a free frame buffer, and its S then
+comes later by that wait. The time-outs of one lane's two queue entries are
+checked in every fourth cycle, so the frame is timed out within 3 cycles
+after the count runs out at S + ``TFCI_TIMEOUT``. A matching TFCI at
+``tfci_`` in cycle S + ``TFCI_TIMEOUT`` - 1 or earlier is bound, one in
+cycle S + ``TFCI_TIMEOUT`` + 3 or later finds the frame timed out, and one
+in the 3 cycles between can still be bound, depending on the phase of the
+check.
+These bounds hold for ``TFCI_TIMEOUT`` from 1 to 0xFFFFFC.
 
 Drop rules
 ~~~~~~~~~~
 
-A frame is dropped, never held for good, when:
+A frame is dropped, never held for good, when one of these rules is broken.
+They are checked in this order, and the first broken rule sets its error
+bit:
 
-* its stored TFCI is for a later CFN of the same user (s - c mod 256 in 1 to
-  127): ``tfci_late``;
-* no TFCI has come ``TFCI_TIMEOUT`` cycles after its last beat:
-  ``tfci_timeout``;
+* a TFCI of a later CFN came first: ``tfci_late``;
+* no TFCI came before its time-out: ``tfci_timeout``;
+* L is above 2,560 or not a multiple of the channel count: ``frame_length``;
 * its TFCI is not below the user's ``tfc_count``: ``tfci_range``;
 * no format's sizes add up to L: ``size_mismatch``;
-* L is above 2,560 or not a multiple of the channel count: ``frame_length``;
-* a segment has dN > 7 N or N + dN < 0, or a turbo segment punctures more
-  than its parity positions (|floor(dN/2)| or |ceil(dN/2)| above
-  floor(N/3)): ``config``.
+* a segment of the matching format has dN > 7 N or N + dN < 0, or a turbo
+  segment punctures more than its parity positions (|floor(dN/2)| or
+  |ceil(dN/2)| above floor(N/3)): ``config``.
 
 A dropped frame frees its frame buffer, marks the open TTI of each of the
 user's channels that holds the frame bad, and sets its error bit. A frame of

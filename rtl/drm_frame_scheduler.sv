@@ -14,12 +14,15 @@ module drm_frame_scheduler (
     input  logic             frame_too_long,
 
     // TFCI STORE
-    output logic             tfci_read_request,
-    output logic [5:0]       tfci_read_user,
-    input  logic             tfci_read_full,
-    input  logic [7:0]       tfci_read_cfn,
-    input  logic [8:0]       tfci_read_value,
-    output logic             tfci_clear_request,
+    input  logic             tfci_valid,     // the store's port register
+    input  logic [5:0]       tfci_user,
+    input  logic [7:0]       tfci_cfn,
+    input  logic [8:0]       tfci_value,
+    output logic             tfci_keep,
+    input  logic             stored_full,    // store entry of frame_user
+    input  logic [7:0]       stored_cfn,
+    input  logic [8:0]       stored_value,
+    output logic             stored_clear,
 
     // TABLES
     output logic             sch_req,
@@ -59,8 +62,6 @@ module drm_frame_scheduler (
     typedef enum logic [4:0] {
         IDLE,
         D_START,
-        D_LOOKUP,
-        D_TFCI,
         D_CONTEXT,
         D_CHANNELS,
         D_CHECK,
@@ -100,13 +101,27 @@ module drm_frame_scheduler (
         logic [7:0]  cfn;
         logic [11:0] length;
         logic        too_long;
-        logic [23:0] time_stamp;
+        logic [23:9] stamp_high;
     } frame_t;
 
+    // A frame whose TFCI is resolved needs no time stamp, so the low stamp
+    // bits hold the bound TFCI from then on.
+    typedef enum logic [1:0] {
+        WAITING,
+        BOUND,
+        LATE,
+        TIMED_OUT
+    } outcome_t;
+
+    typedef struct packed {
+        outcome_t    outcome;
+        logic [8:0]  low;          // stamp bits 8:0, or the bound TFCI
+    } binding_t;
+
     frame_t [3:0][1:0]     queue;
+    binding_t [3:0][1:0]   binding;
     logic [3:0][1:0]       queue_fill;
-    logic [3:0]            held_valid;     // TFCI already taken for the head frame
-    logic [3:0][8:0]       held_tfci;
+    logic [3:0]            queue_ready;    // head frame present with its TFCI resolved
     logic                  queue_pop;
 
     // EMIT CONTEXTS
@@ -141,9 +156,7 @@ module drm_frame_scheduler (
     logic [7:0]  cfn;
     logic [11:0] length;
     logic        too_long;
-    logic [23:0] arrival;
     logic [8:0]  tfci;
-    logic        tfci_held;
     logic [1:0]  phch;
     logic [7:0]  tfcs_base;
     logic [7:0]  tfc_count;
@@ -324,30 +337,96 @@ module drm_frame_scheduler (
     assign update_reserve = release_last && (drop ? lookup_written : channel_filled[count[2:0]]);
 
     // TFCI RESOLUTION
-    // A stored CFN 1 to 127 ahead of the frame is later, 128 to 255 ahead
-    // (1 to 128 behind) is stale.
-    logic [7:0]  cfn_ahead;
-    logic        tfci_match;
-    logic        tfci_stale;
-    logic        tfci_later;
-    logic [23:0] waited;
-    logic        timed_out;
+    // A CFN 1 to 127 ahead of the frame's is later, 128 to 255 ahead (1 to
+    // 128 behind) is stale. A frame arriving from the symbol input first
+    // meets its user's store entry, and only if that leaves it waiting the
+    // TFCI in the store's port register. Every queued frame that is still
+    // waiting is resolved by a port TFCI of its user on its own.
+    logic [7:0]  stored_ahead;
+    logic        stored_match;
+    logic        stored_later;
+    logic        stored_stale;
+    logic        arriving_open;
+    logic [7:0]  arriving_ahead;
+    logic        arriving_bind;
+    logic        arriving_later;
+    logic        arriving_behind;
+    binding_t    arriving_binding;
 
-    assign cfn_ahead = tfci_read_cfn - cfn;
-    assign tfci_match = tfci_read_full && (cfn_ahead == 8'd0);
-    assign tfci_later = tfci_read_full && (cfn_ahead != 8'd0) && !cfn_ahead[7];
-    assign tfci_stale = tfci_read_full && cfn_ahead[7];
-    assign waited = now - arrival;
+    assign stored_ahead = stored_cfn - frame_cfn;
+    assign stored_match = stored_full && (stored_ahead == 8'd0);
+    assign stored_later = stored_full && (stored_ahead != 8'd0) && !stored_ahead[7];
+    assign stored_stale = stored_full && stored_ahead[7];
+    assign stored_clear = frame_valid && (stored_match || stored_stale);
 
-    // The compare is registered. D_TFCI comes two cycles after arrival is
-    // loaded, so it always sees the current frame.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            timed_out <= 1'b0;
-        end else begin
-            timed_out <= waited >= tfci_timeout;
+    assign arriving_open = frame_valid && !stored_match && !stored_later && tfci_valid && (tfci_user == frame_user);
+    assign arriving_ahead = tfci_cfn - frame_cfn;
+    assign arriving_bind = arriving_open && (arriving_ahead == 8'd0);
+    assign arriving_later = arriving_open && (arriving_ahead != 8'd0) && !arriving_ahead[7];
+    assign arriving_behind = arriving_open && arriving_ahead[7];
+
+    always_comb begin
+        arriving_binding = '{outcome: WAITING, low: now[8:0]};
+        if (stored_match) begin
+            arriving_binding = '{outcome: BOUND, low: stored_value};
+        end else if (stored_later || arriving_later) begin
+            arriving_binding.outcome = LATE;
+        end else if (arriving_bind) begin
+            arriving_binding = '{outcome: BOUND, low: tfci_value};
         end
     end
+
+    // TIME-OUT
+    // Both entries of one lane are checked each cycle, so a waiting frame is
+    // seen every fourth cycle wherever it sits in its queue.
+    logic [1:0]  visit;
+    logic [1:0]  expired;
+
+    assign visit = now[1:0];
+
+    for (genvar e = 0; e < 2; e++) begin : g_expiry
+        logic [23:0] waited;
+
+        assign waited = now - {queue[visit][e].stamp_high, binding[visit][e].low};
+        assign expired[e] = waited >= tfci_timeout;
+    end
+
+    // QUEUED FRAMES
+    // A port TFCI that binds a frame or is stale for one is not stored.
+    binding_t [3:0][1:0] resolved;
+    logic [3:0][1:0]     entry_bind;
+    logic [3:0][1:0]     entry_behind;
+
+    for (genvar l = 0; l < 4; l++) begin : g_resolve
+        for (genvar e = 0; e < 2; e++) begin : g_entry
+            logic       present;
+            logic       open;
+            logic [7:0] ahead;
+            logic       later;
+
+            assign present = (e == 0) ? (queue_fill[l] != 2'd0) : queue_fill[l][1];
+            assign open = tfci_valid && present && (binding[l][e].outcome == WAITING) && (queue[l][e].user == tfci_user);
+            assign ahead = tfci_cfn - queue[l][e].cfn;
+            assign entry_bind[l][e] = open && (ahead == 8'd0);
+            assign later = open && (ahead != 8'd0) && !ahead[7];
+            assign entry_behind[l][e] = open && ahead[7];
+
+            always_comb begin
+                resolved[l][e] = binding[l][e];
+                if (entry_bind[l][e]) begin
+                    resolved[l][e] = '{outcome: BOUND, low: tfci_value};
+                end else if (later) begin
+                    resolved[l][e].outcome = LATE;
+                end else if ((visit == 2'(l)) && expired[e] && (binding[l][e].outcome == WAITING)) begin
+                    resolved[l][e].outcome = TIMED_OUT;
+                end
+            end
+        end
+
+        assign queue_ready[l] = (queue_fill[l] != 2'd0) && (binding[l][0].outcome != WAITING);
+    end
+
+    assign tfci_keep = !(|entry_bind) && !(|entry_behind) && !arriving_bind && !arriving_behind;
 
     // FRAME CHECKS
     logic        length_multiple;
@@ -411,7 +490,7 @@ module drm_frame_scheduler (
     // next cycle at the earliest and no beat leaves in a choosing state.
     for (genvar l = 0; l < 4; l++) begin : g_job
         assign credit_next[l] = credit[l] + {2'b00, desc_release[l]};
-        assign job[l] = emit_active[l] ? (emit_header[l] ? (credit_next[l] != 3'd0) : (credit_next[l] >= 3'd3)) : (queue_fill[l] != 2'd0);
+        assign job[l] = emit_active[l] ? (emit_header[l] ? (credit_next[l] != 3'd0) : (credit_next[l] >= 3'd3)) : queue_ready[l];
     end
 
     always_comb begin
@@ -492,9 +571,7 @@ module drm_frame_scheduler (
             cfn <= '0;
             length <= '0;
             too_long <= 1'b0;
-            arrival <= '0;
             tfci <= '0;
-            tfci_held <= 1'b0;
             phch <= '0;
             tfcs_base <= '0;
             tfc_count <= '0;
@@ -547,9 +624,6 @@ module drm_frame_scheduler (
             read_remaining <= '0;
             read_sel <= 1'b0;
             read_addr <= '0;
-            tfci_read_request <= 1'b0;
-            tfci_read_user <= '0;
-            tfci_clear_request <= 1'b0;
             calc_start <= 1'b0;
             queue_pop <= 1'b0;
             desc_valid <= '0;
@@ -557,15 +631,11 @@ module drm_frame_scheduler (
             frame_event <= 1'b0;
             drop_event <= 1'b0;
             error_set <= '0;
-            held_valid <= '0;
-            held_tfci <= '0;
             emit_active <= '0;
             emit_header <= '0;
             emit_remaining <= '0;
             emit_channel <= '0;
         end else begin
-            tfci_read_request <= 1'b0;
-            tfci_clear_request <= 1'b0;
             calc_start <= 1'b0;
             queue_pop <= 1'b0;
             desc_valid <= '0;
@@ -626,57 +696,25 @@ module drm_frame_scheduler (
                 end
 
                 // DECISION
+                // A lane has a decision job only once its head frame's TFCI
+                // is resolved, and the outcome stays with the queue entry
+                // when the frame goes back to IDLE on a reserved region.
                 D_START: begin
                     user <= queue[lane][0].user;
                     cfn <= queue[lane][0].cfn;
                     length <= queue[lane][0].length;
                     too_long <= queue[lane][0].too_long;
-                    arrival <= queue[lane][0].time_stamp;
-                    tfci <= held_tfci[lane];
-                    tfci_held <= held_valid[lane];
-                    tfci_read_request <= 1'b1;
-                    tfci_read_user <= queue[lane][0].user;
-                    drop <= 1'b0;
+                    tfci <= binding[lane][0].low;
+                    drop <= binding[lane][0].outcome != BOUND;
                     reason <= '0;
+                    reason[TFCI_LATE] <= binding[lane][0].outcome == LATE;
+                    reason[TFCI_TIMEOUT] <= binding[lane][0].outcome == TIMED_OUT;
                     any_reserved <= 1'b0;
                     frame_u <= '0;
-                    state <= D_LOOKUP;
-                end
-
-                // The store read and the time-out compare settle here, so a
-                // frame still waiting for its TFCI costs no table read.
-                D_LOOKUP: begin
-                    state <= D_TFCI;
-                end
-
-                D_TFCI: begin
-                    if (tfci_held) begin
-                        state <= D_CONTEXT;
-                    end else if (tfci_match) begin
-                        tfci <= tfci_read_value;
-                        tfci_held <= 1'b1;
-                        held_valid[lane] <= 1'b1;
-                        held_tfci[lane] <= tfci_read_value;
-                        tfci_clear_request <= 1'b1;
-                        state <= D_CONTEXT;
-                    end else if (tfci_later) begin
-                        drop <= 1'b1;
-                        reason[TFCI_LATE] <= 1'b1;
-                        state <= D_CONTEXT;
-                    end else if (timed_out) begin
-                        tfci_clear_request <= tfci_stale;
-                        drop <= 1'b1;
-                        reason[TFCI_TIMEOUT] <= 1'b1;
-                        state <= D_CONTEXT;
-                    end else begin
-                        tfci_clear_request <= tfci_stale;
-                        state <= IDLE;
-                    end
-                    if (tfci_held || tfci_match || tfci_later || timed_out) begin
-                        read_sel <= 1'b0;
-                        read_addr <= {2'b00, user};
-                        read_remaining <= 4'd1;
-                    end
+                    read_sel <= 1'b0;
+                    read_addr <= {2'b00, queue[lane][0].user};
+                    read_remaining <= 4'd1;
+                    state <= D_CONTEXT;
                 end
 
                 D_CONTEXT: begin
@@ -802,7 +840,6 @@ module drm_frame_scheduler (
 
                 D_FINISH: begin
                     queue_pop <= 1'b1;
-                    held_valid[lane] <= 1'b0;
                     emit_active[lane] <= 1'b1;
                     emit_header[lane] <= 1'b1;
                     emit_remaining[lane] <= channels;
@@ -1041,7 +1078,7 @@ module drm_frame_scheduler (
         frame_t tail;
         frame_t arriving;
 
-        assign arriving = {frame_user, frame_cfn, frame_length, frame_too_long, now};
+        assign arriving = {frame_user, frame_cfn, frame_length, frame_too_long, now[23:9]};
 
         always_ff @(posedge head_clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -1059,6 +1096,32 @@ module drm_frame_scheduler (
             end
         end
 
+        // Bindings change without a push or pop, so they are not gated.
+        binding_t head_binding;
+        binding_t tail_binding;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                head_binding <= '0;
+                tail_binding <= '0;
+            end else begin
+                if (head_from_input) begin
+                    head_binding <= arriving_binding;
+                end else if (pop_lane[l]) begin
+                    head_binding <= resolved[l][1];
+                end else begin
+                    head_binding <= resolved[l][0];
+                end
+                if (push_lane[l] && push_slot[l]) begin
+                    tail_binding <= arriving_binding;
+                end else begin
+                    tail_binding <= resolved[l][1];
+                end
+            end
+        end
+
+        assign binding[l][0] = head_binding;
+        assign binding[l][1] = tail_binding;
         assign queue[l][0] = head;
         assign queue[l][1] = tail;
     end

@@ -1,4 +1,4 @@
-// Latest TFCI and CFN of each of the 64 users, read and cleared by the scheduler.
+// Latest TFCI and CFN of each of the 64 users, for frames that arrive after their TFCI.
 module drm_tfci_store (
     input  logic       clk,
     input  logic       rst_n,
@@ -8,23 +8,22 @@ module drm_tfci_store (
     input  logic [5:0] tfci_user,
     input  logic [7:0] tfci_cfn,
     input  logic [9:0] tfci_value,
-    input  logic       read_request,
-    input  logic [5:0] read_user,
-    output logic       read_full,
-    output logic [7:0] read_cfn,
-    output logic [8:0] read_value,     // values above 255 read as 256 plus the low byte
-    input  logic       clear_request,
+    output logic       port_valid,
+    output logic [5:0] port_user,
+    output logic [7:0] port_cfn,
+    output logic [8:0] port_value,     // values above 255 read as 256 plus the low byte
+    input  logic       keep,           // no waiting frame took or discarded the port TFCI
+    input  logic [5:0] lookup_user,
+    output logic       lookup_full,
+    output logic [7:0] lookup_cfn,
+    output logic [8:0] lookup_value,
+    input  logic       clear_request,  // empty the entry of lookup_user
     output logic       replaced
 );
 
     // PORT REGISTER
     // A TFCI above 255 is always at or above the TFC count, so its two top
     // bits are kept as one.
-    logic       port_valid;
-    logic [5:0] port_user;
-    logic [7:0] port_cfn;
-    logic [8:0] port_value;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             port_valid <= 1'b0;
@@ -43,56 +42,26 @@ module drm_tfci_store (
     logic [63:0] full;
     logic [7:0]  cfn [64];
     logic [8:0]  value [64];
+    logic        write;
 
-    // READ TRACKING
-    // A write to the user after its read makes the pending clear void, so a
-    // TFCI that arrives while the frame is being scheduled stays stored.
-    logic [5:0] reading_user;
-    logic       written_since_read;
-    logic       bypass;
-    logic       write_read_user;
-    logic       clear_allowed;
-
-    assign bypass = port_valid && (port_user == read_user);
-    assign write_read_user = port_valid && (port_user == reading_user);
-    assign clear_allowed = clear_request && !written_since_read && !write_read_user;
-
-    // An entry consumed in the cycle that a new TFCI lands is not a replacement.
-    logic consumed;
-
-    assign consumed = clear_request && !written_since_read && write_read_user;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            reading_user <= '0;
-            written_since_read <= 1'b0;
-            read_full <= 1'b0;
-            read_cfn <= '0;
-            read_value <= '0;
-        end else begin
-            if (read_request) begin
-                reading_user <= read_user;
-                written_since_read <= 1'b0;
-                read_full <= bypass || full[read_user];
-                read_cfn <= bypass ? port_cfn : cfn[read_user];
-                read_value <= bypass ? port_value : value[read_user];
-            end else if (write_read_user) begin
-                written_since_read <= 1'b1;
-            end
-        end
-    end
+    assign write = port_valid && keep;
+    assign lookup_full = full[lookup_user];
+    assign lookup_cfn = cfn[lookup_user];
+    assign lookup_value = value[lookup_user];
 
     // FULL FLAGS
+    // An entry that a frame empties in the cycle that a new TFCI lands was
+    // used, so the write is no replacement.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             full <= '0;
             replaced <= 1'b0;
         end else begin
-            replaced <= port_valid && full[port_user] && !consumed;
-            if (clear_allowed) begin
-                full[reading_user] <= 1'b0;
+            replaced <= write && full[port_user] && !(clear_request && lookup_user == port_user);
+            if (clear_request) begin
+                full[lookup_user] <= 1'b0;
             end
-            if (port_valid) begin
+            if (write) begin
                 full[port_user] <= 1'b1;
             end
         end
@@ -108,7 +77,7 @@ module drm_tfci_store (
 
         drm_clock_gate u_gate (
             .clk       (clk),
-            .enable    (port_valid && port_user == 6'(u)),
+            .enable    (write && port_user == 6'(u)),
             .scan_en   (scan_en),
             .gated_clk (entry_clk)
         );

@@ -296,12 +296,15 @@ module drm_top (
         .discard        (discard_event)
     );
 
-    logic        tfci_read_request;
-    logic [5:0]  tfci_read_user;
-    logic        tfci_read_full;
-    logic [7:0]  tfci_read_cfn;
-    logic [8:0]  tfci_read_value;
-    logic        tfci_clear_request;
+    logic        tfci_port_valid;
+    logic [5:0]  tfci_port_user;
+    logic [7:0]  tfci_port_cfn;
+    logic [8:0]  tfci_port_value;
+    logic        tfci_keep;
+    logic        tfci_stored_full;
+    logic [7:0]  tfci_stored_cfn;
+    logic [8:0]  tfci_stored_value;
+    logic        tfci_clear;
     logic        tfci_replaced;
 
     drm_tfci_store u_tfci_store (
@@ -313,12 +316,16 @@ module drm_top (
         .tfci_user     (tfci_user),
         .tfci_cfn      (tfci_cfn),
         .tfci_value    (tfci_value),
-        .read_request  (tfci_read_request),
-        .read_user     (tfci_read_user),
-        .read_full     (tfci_read_full),
-        .read_cfn      (tfci_read_cfn),
-        .read_value    (tfci_read_value),
-        .clear_request (tfci_clear_request),
+        .port_valid    (tfci_port_valid),
+        .port_user     (tfci_port_user),
+        .port_cfn      (tfci_port_cfn),
+        .port_value    (tfci_port_value),
+        .keep          (tfci_keep),
+        .lookup_user   (frame_user),
+        .lookup_full   (tfci_stored_full),
+        .lookup_cfn    (tfci_stored_cfn),
+        .lookup_value  (tfci_stored_value),
+        .clear_request (tfci_clear),
         .replaced      (tfci_replaced)
     );
 
@@ -342,12 +349,15 @@ module drm_top (
         .frame_cfn          (frame_cfn),
         .frame_length       (frame_length),
         .frame_too_long     (frame_too_long),
-        .tfci_read_request  (tfci_read_request),
-        .tfci_read_user     (tfci_read_user),
-        .tfci_read_full     (tfci_read_full),
-        .tfci_read_cfn      (tfci_read_cfn),
-        .tfci_read_value    (tfci_read_value),
-        .tfci_clear_request (tfci_clear_request),
+        .tfci_valid         (tfci_port_valid),
+        .tfci_user          (tfci_port_user),
+        .tfci_cfn           (tfci_port_cfn),
+        .tfci_value         (tfci_port_value),
+        .tfci_keep          (tfci_keep),
+        .stored_full        (tfci_stored_full),
+        .stored_cfn         (tfci_stored_cfn),
+        .stored_value       (tfci_stored_value),
+        .stored_clear       (tfci_clear),
         .sch_req            (sch_req),
         .sch_sel            (sch_sel),
         .sch_addr           (sch_addr),

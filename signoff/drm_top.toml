@@ -149,7 +149,7 @@ reason = "the sequencer only takes the seven codes of its state type, so the def
 [[coverage.exclude]]
 module = "drm_frame_scheduler"
 text = ["default: begin"]
-reason = "the engine only takes the 21 codes of its state type, so its default item is never entered (the other default item, for four physical channels, is covered)"
+reason = "the engine only takes the 19 codes of its state type, so its default item is never entered (the other default item, for four physical channels, is covered)"
 
 [[coverage.exclude]]
 module = "drm_rm_calc"
