@@ -38,11 +38,13 @@ REGIONS = 32
 TTI_WORDS = 1024
 MAX_FRAME = 2560
 
-# Cycles allowed for the design's own latency when the model decides that a
-# TFCI time-out has expired, and the time a scheduled frame needs before a
-# new TFCI of its user can no longer reach it.
-TIMEOUT_MARGIN = 100
-SETTLE_CYCLES = 200
+# A frame's last beat reaches the TFCI store and starts its time-out a few
+# cycles after it is taken, and the model does not count those cycles. A
+# TFCI within TIMEOUT_MARGIN cycles of its frame's time-out, or within
+# PRESENT_CYCLES of a frame's last beat that met a full store, has an outcome
+# that depends on timing, so the model refuses it.
+TIMEOUT_MARGIN = 50
+PRESENT_CYCLES = 16
 
 
 class ModelError(Exception):
@@ -172,9 +174,9 @@ def block_beats(values):
 
 class Region:
     """Both halves of a region's state. The top keeps reserved and written,
-    the lane bad, open, expected and last_n. The reservation only delays
-    frames, so the model keeps it clear: every block has left by the time
-    the registers are read."""
+    the lane bad, open, expected, tti and last_n. The reservation only
+    delays frames, so the model keeps it clear: every block has left by the
+    time the registers are read."""
 
     def __init__(self):
         self.reserved = 0
@@ -182,6 +184,7 @@ class Region:
         self.bad = 0
         self.open = 0
         self.expected = 0
+        self.tti = None
         self.last_n = 0
 
 
@@ -192,6 +195,7 @@ class Frame:
         self.symbols = []
         self.complete = None
         self.lane = None
+        self.outcome = None                                  # ("bound", TFCI) or ("drop", bit)
 
 
 class TopModel:
@@ -214,7 +218,7 @@ class TopModel:
         self.memory = [dict() for _ in range(LANES)]
         self.time = 0
         self.current = None
-        self.resolved = {}
+        self.store_met = {}
         self.blocks = []
         self.descriptors = [[] for _ in range(LANES)]
         self.log = []
@@ -316,47 +320,68 @@ class TopModel:
             return
         frame.lane = lane_entry & 3
         self.waiting[frame.lane].append(frame)
+        if self.store[frame.user] is not None:
+            self.store_met[frame.user] = self.time
+        self.bind(frame.user)
+
+    def unbound(self, user):
+        return [frame for lane in range(LANES) for frame in self.waiting[lane]
+                if frame.user == user and frame.outcome is None]
 
     def tfci(self, user, cfn, value):
-        for lane in range(LANES):
-            for frame in self.waiting[lane]:
-                if frame.user == user:
-                    raise ModelError("TFCI for user %d while its frame cfn %d waits: outcome "
-                                     "depends on timing" % (user, frame.cfn))
-        last = self.resolved.get(user)
-        if last is not None and self.time - last < SETTLE_CYCLES:
-            raise ModelError("TFCI for user %d within %d cycles of its previous frame's start"
-                             % (user, SETTLE_CYCLES))
+        self.expire()
+        for frame in self.unbound(user):
+            if self.time >= frame.complete + self.timeout - TIMEOUT_MARGIN:
+                raise ModelError("TFCI for user %d cfn %d within %d cycles of the time-out of "
+                                 "frame cfn %d" % (user, cfn, TIMEOUT_MARGIN, frame.cfn))
+        met = self.store_met.get(user)
+        if met is not None and self.time - met < PRESENT_CYCLES:
+            raise ModelError("TFCI for user %d within %d cycles of a frame that met a full "
+                             "store" % (user, PRESENT_CYCLES))
         if self.store[user] is not None:
             self.set_error(ERROR_TFCI_REPLACED)
         self.store[user] = (cfn, value)
+        self.bind(user)
+
+    # The oldest unbound frame of the user takes the stored TFCI, however far
+    # it is from its lane's head. A later CFN drops it and stays stored for
+    # the next one.
+    def bind(self, user):
+        for frame in self.unbound(user):
+            entry = self.store[user]
+            if entry is None:
+                return
+            stored_cfn, value = entry
+            ahead = (stored_cfn - frame.cfn) % 256
+            if ahead == 0:
+                self.store[user] = None
+                frame.outcome = ("bound", value)
+            elif ahead <= 127:
+                frame.outcome = ("drop", ERROR_TFCI_LATE)
+            else:
+                self.store[user] = None
+                return
+
+    def expire(self):
+        for lane in range(LANES):
+            for frame in self.waiting[lane]:
+                if frame.outcome is None and self.time >= frame.complete + self.timeout + TIMEOUT_MARGIN:
+                    frame.outcome = ("drop", ERROR_TFCI_TIMEOUT)
 
     def advance(self):
+        self.expire()
         progress = True
         while progress:
             progress = False
             for lane in range(LANES):
-                if not self.waiting[lane]:
+                if not self.waiting[lane] or self.waiting[lane][0].outcome is None:
                     continue
-                frame = self.waiting[lane][0]
-                entry = self.store[frame.user]
-                if entry is None:
-                    if self.time >= frame.complete + self.timeout + TIMEOUT_MARGIN:
-                        self.waiting[lane].pop(0)
-                        self.drop(frame, ERROR_TFCI_TIMEOUT)
-                        progress = True
-                    continue
-                stored_cfn, value = entry
-                ahead = (stored_cfn - frame.cfn) % 256
-                if ahead == 0:
-                    self.store[frame.user] = None
-                    self.waiting[lane].pop(0)
+                frame = self.waiting[lane].pop(0)
+                kind, value = frame.outcome
+                if kind == "bound":
                     self.schedule(frame, value)
-                elif ahead <= 127:
-                    self.waiting[lane].pop(0)
-                    self.drop(frame, ERROR_TFCI_LATE)
                 else:
-                    self.store[frame.user] = None
+                    self.drop(frame, value)
                 progress = True
 
     # scheduler
@@ -368,7 +393,6 @@ class TopModel:
         return context, channels
 
     def schedule(self, frame, tfci):
-        self.resolved[frame.user] = self.time
         context, channels = self.user_tables(frame.user)
         length = len(frame.symbols)
         physical = context["phch_m1"] + 1
@@ -407,15 +431,17 @@ class TopModel:
             fields = accumulator_parameters(n, delta, frames, index, channel["turbo"])
             column = column_word(base, frames, index, n)
             close = index == frames - 1
+            tti_number = frame.cfn // frames
             if n > 0:
                 region.written = 1
                 if index == 0:
                     region.open = 1
                     region.bad = 0
-                elif not region.open or index != region.expected:
+                elif not region.open or index != region.expected or tti_number != region.tti:
                     region.bad = 1
                 region.open = 1
                 region.expected = index + 1
+                region.tti = tti_number
                 region.last_n = n
             values = rate_dematch(stream[taken:taken + n + delta], n, delta, frames, index,
                                   channel["turbo"])
@@ -434,7 +460,6 @@ class TopModel:
         self.log.append("user %d cfn %d lane %d released" % (frame.user, frame.cfn, lane))
 
     def drop(self, frame, bit):
-        self.resolved[frame.user] = self.time
         self.set_error(bit)
         self.drop_count = min(self.drop_count + 1, 0xFFFF)
         lane = frame.lane
@@ -447,6 +472,7 @@ class TopModel:
             region.bad = 1
             region.open = 1
             region.expected = index + 1
+            region.tti = frame.cfn // frames
             if index != frames - 1:
                 continue
             region.open = 0

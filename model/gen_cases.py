@@ -11,7 +11,7 @@ from drm_frame import first_interleave, transmit_frame
 from drm_model import (ADDRESS_CONTROL, ADDRESS_DROP_COUNT, ADDRESS_END, ADDRESS_ERROR,
                        ADDRESS_FRAME_COUNT, ADDRESS_ID, ADDRESS_LANE_MAP, ADDRESS_REGION_RESERVED,
                        ADDRESS_RMPARAM, ADDRESS_TFCI_TIMEOUT, ADDRESS_TFCS, LANES, REGIONS,
-                       SETTLE_CYCLES, TTI_WORDS, ModelError, TopModel, block_beats, channel_word,
+                       TTI_WORDS, ModelError, TopModel, block_beats, channel_word,
                        context_word, tfcs_word)
 from drm_ratematch import frames_of_code, saturate_value
 
@@ -24,7 +24,10 @@ KIND_TFCI = 0x02
 KIND_IDLE = 0x03
 KIND_MARK = 0x04
 KIND_END = 0xFF
+MARK_HOLD_OUTPUT = 5                                         # dec_ready held low
+MARK_RELEASE_OUTPUT = 6
 FIRST_CHANNEL_WORD = 64
+TFCI_SPACING = 220                                           # cycles from the user's last frame
 
 
 # CASE BUILDER
@@ -136,10 +139,10 @@ class Case:
     def mark(self, number):
         self.events.append(("mark", number))
 
-    def tfci(self, user, cfn, value):
+    def tfci(self, user, cfn, value, spacing=TFCI_SPACING):
         last = self.completed.get(user)
-        if last is not None and self.time - last < SETTLE_CYCLES + 20:
-            self.idle(SETTLE_CYCLES + 20 - (self.time - last))
+        if last is not None and self.time - last < spacing:
+            self.idle(spacing - (self.time - last))
         self.events.append(("tfci", user, cfn, value))
         self.time += 1
 
@@ -169,12 +172,15 @@ class Case:
         return [self.symbol(tag, strong) for tag in transmit_frame(segments, user.physical)]
 
     def frame(self, number, cfn, tfc=0, format_index=0, tfci="last", value=None,
-              duplicate=False, extra=None, length=None, counts=None, strong=False):
+              duplicate=False, extra=None, length=None, counts=None, strong=False,
+              spacing=TFCI_SPACING):
         """Send one frame. tfci is "last" (TFCI just before the last beat),
-        "first" (before the first beat) or None; value overrides the TFCI
-        value, extra = (cfn, value) sends another TFCI before the last
-        beat, length replaces the frame by random symbols of that length,
-        and counts gives the beat sizes."""
+        "first" (before the first beat), a beat number (before that beat)
+        or None; value overrides the TFCI value, extra = (cfn, value) sends
+        another TFCI before the last beat, length replaces the frame by
+        random symbols of that length, counts gives the beat sizes, and
+        spacing is the least number of cycles from the user's previous
+        frame to the TFCI."""
         user = self.users[number]
         if length is None:
             symbols = self.frame_symbols(user, cfn, tfc, format_index, strong)
@@ -187,10 +193,12 @@ class Case:
         self.comments[len(self.events)] = "user %d cfn %d length %d tfci %s" % (
             number, cfn, len(symbols), tfci_value if tfci else "none")
         if tfci == "first":
-            self.tfci(number, cfn, tfci_value)
+            self.tfci(number, cfn, tfci_value, spacing)
         taken = 0
         for index, count in enumerate(counts):
             last = index == len(counts) - 1
+            if tfci == index:
+                self.tfci(number, cfn, tfci_value, spacing)
             if last:
                 if tfci == "last":
                     self.tfci(number, cfn, tfci_value)
@@ -679,9 +687,157 @@ def uneven_segments():
         case.mark(2)
     return case
 
+
+# Two users alternate frames on one lane, each frame's TFCI comes 20 beats into it, and every
+# region is plain, so each frame's block must leave before the user's next frame can go on. Each
+# lane's two users hold the TFCs of two splits, so that their channel maxima fit the lane's
+# 1,024 TTI words, and the lanes are played one after the other. The pipeline drains between
+# splits, because a split that follows a slower one is otherwise measured on its tail.
+ALTERNATING_SPLITS = (
+    ((2393, 1, 1, 1, 1, 1, 1, 1), (2000, 100, 100, 100, 50, 25, 20, 5)),
+    ((1, 2393, 1, 1, 1, 1, 1, 1), (1198, 1196, 1, 1, 1, 1, 1, 1)),
+    ((600, 600, 600, 596, 1, 1, 1, 1), (1100, 1100, 100, 50, 30, 10, 6, 4)),
+    ((752, 706, 76, 449, 366, 44, 2, 5), (300, 300, 300, 300, 300, 300, 300, 300)),
+)
+ALTERNATING_ROUNDS = 4
+
+
+def alternating_splits():
+    case = Case("alternating_splits", 17)
+    for lane, splits in enumerate(ALTERNATING_SPLITS):
+        for number in (2 * lane, 2 * lane + 1):
+            case.user(number, lane, 1, [Channel(0) for _ in range(8)],
+                      [[[(size, 0) for size in split]] for split in splits])
+    case.layout()
+    for lane, splits in enumerate(ALTERNATING_SPLITS):
+        cfn = 0
+        for tfc in range(len(splits)):
+            case.mark(1)
+            for _ in range(ALTERNATING_ROUNDS):
+                case.frame(2 * lane, cfn, tfc=tfc, tfci=20)
+                case.frame(2 * lane + 1, cfn, tfc=tfc, tfci=20)
+                cfn += 1
+            case.mark(2)
+            case.idle(1500)
+    return case
+
+
+# Frames lost inside a TTI, where the frames that follow carry the indices that the region
+# expects next. User 11 (20 ms) loses CFN 11 and 12, user 12 (40 ms) loses CFN 10 to 13, and
+# user 13 (20 ms, alternate regions) loses CFN 9 and 12. Each TTI that reaches its last frame
+# with a lost one must leave flagged bad.
+def lost_frames():
+    case = Case("lost_frames", 18)
+    case.user(11, 0, 1, [Channel(1)], [[[(16, 0)]]])
+    case.user(12, 1, 1, [Channel(2)], [[[(16, 0)]]])
+    case.user(13, 2, 1, [Channel(1, alternate=True)], [[[(16, 0)]]])
+    case.layout()
+    sequences = {11: [8, 9, 10, 13, 14, 15],
+                 12: list(range(10)) + list(range(14, 20)),
+                 13: [8, 10, 11, 13]}
+    for step in range(max(len(cfns) for cfns in sequences.values())):
+        for number, cfns in sequences.items():
+            if step < len(cfns):
+                case.frame(number, cfns[step], tfci="first")
+    return case
+
+
+# Frame A of each user closes its region and its block is held at dec_, so frame B waits for the
+# region. The TFCI of each user's next CFN comes 20, 50 or 80 cycles after the last B, while the
+# scheduler may still be serving other lanes, and must leave B its own TFCI.
+def waiting_frames(name, seed, first_user, lane_counts):
+    case = Case(name, seed)
+    groups = []
+    number = first_user
+    for gap in (20, 50, 80):
+        for lanes in lane_counts:
+            users = list(range(number, number + lanes))
+            for lane, user in enumerate(users):
+                case.user(user, lane, 1, [Channel(0)], [[[(64, 0)]]])
+            groups.append((gap, users))
+            number += lanes
+    case.layout()
+    for gap, users in groups:
+        case.mark(MARK_HOLD_OUTPUT)
+        for user in users:
+            case.frame(user, 16, tfci="first", spacing=20)
+            case.frame(user, 17, tfci="first", spacing=20)
+        case.idle(gap)
+        for user in users:
+            case.tfci(user, 18, 0, spacing=0)
+        case.idle(300)
+        case.mark(MARK_RELEASE_OUTPUT)
+        case.idle(300)
+    return case
+
+
+def tfci_waiting():
+    return waiting_frames("tfci_waiting", 19, 32, (3, 1))
+
+
+def tfci_waiting_four():
+    return waiting_frames("tfci_waiting_four", 22, 20, (4,))
+
+
+# The last four of a frame's eight segments are punctured to 25 symbols of 1,000 positions, so the
+# frame leaves its frame buffer some 800 cycles before its last segment is sent, and the next
+# frame waits behind it for that long. User 44 sends such frames back to back on lane 0, each
+# frame's TFCI 200 beats into it, so the TFCI of frame n + 1 comes while frame n waits.
+SLOW_TAIL = [(575, 0)] * 4 + [(1000, -975)] * 4
+
+
+def tfci_behind():
+    case = Case("tfci_behind", 20)
+    case.user(44, 0, 1, [Channel(0) for _ in range(8)], [[SLOW_TAIL]])
+    case.layout()
+    for cfn in range(8):
+        case.frame(44, cfn, tfci=200, spacing=0)
+    return case
+
+
+# User 45 leaves a stale TFCI in the store before frame B, which waits behind a frame of the
+# same kind, and B's own TFCI follows 48, 100, 200 or 400 cycles after B's last beat. The stale
+# TFCI must be gone by then.
+def tfci_stale():
+    case = Case("tfci_stale", 23)
+    case.user(45, 1, 1, [Channel(0) for _ in range(8)], [[SLOW_TAIL]])
+    case.layout()
+    cfn = 100
+    for gap in (48, 100, 200, 400):
+        case.frame(45, cfn, tfci="first")
+        case.tfci(45, cfn - 3, 0, spacing=20)
+        case.frame(45, cfn + 1, tfci=None)
+        case.idle(gap)
+        case.tfci(45, cfn + 1, 0, spacing=0)
+        case.idle(3000)
+        cfn += 2
+    return case
+
+
+# Frame Z closes the region of its user and its block is held at dec_, so frame A waits for the
+# region with no TFCI. A's TFCI comes 400, 800 or 1,200 cycles after its last beat, beyond
+# TFCI_TIMEOUT = 300, so A is dropped and its TTI's block leaves flagged bad.
+def tfci_timeout_final():
+    case = Case("tfci_timeout_final", 21, timeout=300)
+    for number in (27, 28, 29):
+        case.user(number, 3, 1, [Channel(0)], [[[(40, 0)]]])
+    case.layout()
+    for number, gap in ((27, 400), (28, 800), (29, 1200)):
+        case.mark(MARK_HOLD_OUTPUT)
+        case.frame(number, 60, tfci="first")
+        case.frame(number, 61, tfci=None)
+        case.idle(gap)
+        case.tfci(number, 61, 0, spacing=0)
+        case.idle(100)
+        case.mark(MARK_RELEASE_OUTPUT)
+        case.idle(300)
+    return case
+
+
 BUILDERS = (workload, puncture, turbo, tti, compressed, tfci_errors, drop_tti, short_frames,
             odd_sizes, segment_ends, frame_rules, repetition_gap, turbo_slots, long_blocks,
-            lane_mix, short_closings, uneven_segments)
+            lane_mix, short_closings, uneven_segments, alternating_splits, lost_frames,
+            tfci_timeout_final, tfci_stale, tfci_behind, tfci_waiting, tfci_waiting_four)
 
 
 def generate(folder, verbose):

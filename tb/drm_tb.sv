@@ -5,7 +5,7 @@ module drm_tb;
   localparam int StimDepth = 131072;
   localparam int ExpectDepth = 131072;
   localparam int ListDepth = 4096;
-  localparam int PrintLimit = 40;
+  localparam int PrintLimit = 40;                  // mismatches shown for each case
   localparam longint StallLimit = 70000;           // clk cycles without progress, beyond the reset TFCI_TIMEOUT
   localparam longint CycleLimit = 300000;
   localparam int RingTimeout = 600;                // ring_clk cycles for a response
@@ -141,6 +141,7 @@ module drm_tb;
   string test_name = "";
   string case_name = "";
   int errors = 0;
+  int case_errors = 0;
   longint cycle = 0;
   longint last_progress = 0;
   longint ring_cycle = 0;
@@ -165,11 +166,13 @@ module drm_tb;
   longint frame_limit = 0;                         // cycles, 0 leaves the period unchecked
   int split_number = 0;
   longint split_longest = 0;
+  longint period_longest = 0;                      // equal and uneven splits together
 
   // MONITOR STATE
   bit monitor_enable = 1'b0;
   bit stall_enable = 1'b0;
   bit stall_low = 1'b0;
+  bit output_hold = 1'b0;                          // dec_ready low between stimulus marks 5 and 6
   bit dec_seen = 1'b0;
   int dec_taken = 0;
   bit in_block = 1'b0;
@@ -269,9 +272,11 @@ module drm_tb;
   end
 
   // ERROR REPORTING
-  function automatic void fail(input string message);
+  // Register mismatches are always shown, because they come after the case's beats.
+  function automatic void fail(input string message, input bit always_show = 1'b0);
     errors++;
-    if (errors <= PrintLimit)
+    case_errors++;
+    if (case_errors <= PrintLimit || always_show)
       $display("MISMATCH at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
@@ -389,7 +394,7 @@ module drm_tb;
   endtask
 
   always @(negedge clk) begin
-    dec_ready = !(stall_enable && stall_low);
+    dec_ready = !(stall_enable && stall_low) && !output_hold;
 
     if (!rst_n) begin
       in_block = 1'b0;
@@ -455,6 +460,7 @@ module drm_tb;
     bit ended;
 
     case_name = name;
+    case_errors = 0;
     dec_taken = 0;
     sym_taken = 0;
     player_done = 1'b0;
@@ -854,7 +860,7 @@ module drm_tb;
       ring_read(result_words[i][47:32], read_data);
       if (read_data !== result_words[i][31:0])
         fail($sformatf("case %s: register %h expected %h got %h", case_name, result_words[i][47:32],
-                       result_words[i][31:0], read_data));
+                       result_words[i][31:0], read_data), 1'b1);
     end
   endtask
 
@@ -989,10 +995,12 @@ module drm_tb;
     join
     settle();
     check_results();
-    $display("case %s: done at cycle %0d, %0d beats in, %0d beats out", case_name, cycle, sym_taken, dec_taken);
+    $display("case %s: done at cycle %0d, %0d beats in, %0d beats out, %0d errors", case_name, cycle, sym_taken,
+             dec_taken, case_errors);
   endtask
 
   task automatic run_case(input string name);
+    output_hold = 1'b0;
     load_case(name);
     core_reset_pulse();
     configure();
@@ -1021,50 +1029,69 @@ module drm_tb;
       $display("FIGURE frame_cycles %0d", longest_frame_period());
   endtask
 
-  // Each stretch of phase 1 is one split of the frame, judged on its own.
+  // Each stretch of phase 1 is one split of the frame, judged on its own. The workload case has the
+  // equal split, and every other case numbers its uneven splits on from the last one.
   task automatic check_frame_period();
     longint longest;
+    string name;
+    bit equal;
 
+    equal = (case_name == "workload");
+    name = equal ? "frame_cycles_equal" : $sformatf("frame_cycles_split%0d", split_number);
     longest = longest_frame_period();
     if (frame_starts.size() < 4) begin
-      fail($sformatf("split %0d has %0d frames, too few to measure with the pipeline full", split_number,
+      fail($sformatf("case %s: %s has %0d frames, too few to measure with the pipeline full", case_name, name,
                      frame_starts.size()));
     end else begin
-      $display("FIGURE frame_cycles_split%0d %0d", split_number, longest);
+      $display("FIGURE %s %0d", name, longest);
       if (longest > frame_limit)
-        fail($sformatf("split %0d: frame period %0d cycles, limit %0d", split_number, longest, frame_limit));
-      if (longest > split_longest)
+        fail($sformatf("case %s: %s is %0d cycles, limit %0d", case_name, name, longest, frame_limit));
+      if (!equal && longest > split_longest)
         split_longest = longest;
+      if (longest > period_longest)
+        period_longest = longest;
     end
-    split_number++;
+    if (!equal)
+      split_number++;
   endtask
 
   // Figures are printed at their phase marks, so a run that fails later still shows them.
   task automatic phase_mark(input logic [7:0] number);
-    if (phase == 1 && number != 8'd1) begin
-      if (frame_limit > 0)
-        check_frame_period();
-      else
-        report_frame_cycles();
+    if (number == 8'd5 || number == 8'd6) begin
+      output_hold = (number == 8'd5);
+    end else begin
+      if (phase == 1 && number != 8'd1) begin
+        if (frame_limit > 0)
+          check_frame_period();
+        else
+          report_frame_cycles();
+      end
+      if (number == 8'd1)
+        frame_starts.delete();
+      phase = int'(number);
+      if (number == 8'd3)
+        $display("FIGURE full_load_start_ns %0d", $rtoi($realtime));
+      if (number == 8'd4)
+        $display("FIGURE full_load_end_ns %0d", $rtoi($realtime));
     end
-    if (number == 8'd1)
-      frame_starts.delete();
-    phase = int'(number);
-    if (number == 8'd3)
-      $display("FIGURE full_load_start_ns %0d", $rtoi($realtime));
-    if (number == 8'd4)
-      $display("FIGURE full_load_end_ns %0d", $rtoi($realtime));
   endtask
 
-  // UNEVEN SEGMENTS
-  // Every split has eight unpunctured segments, so each one is held to 2,400/P + 80 cycles at P = 4.
-  task automatic run_uneven_segments();
+  // FRAME PERIOD
+  // Every split has eight unpunctured segments, so each one is held to 2,400/P + 80 cycles at P = 4, and
+  // frame_cycles is the worst of them all.
+  task automatic run_workload();
     frame_limit = 2400 / 4 + 80;
+    run_case(case_name);
     run_case("uneven_segments");
+    run_case("alternating_splits");
     if (split_number == 0)
-      fail($sformatf("case %s: no split was measured", case_name));
+      fail("no uneven split was measured");
     else
       $display("FIGURE uneven_frame_cycles %0d", split_longest);
+    if (period_longest == 0)
+      fail("no frame period was measured");
+    else
+      $display("FIGURE frame_cycles %0d", period_longest);
   endtask
 
   // STALLS
@@ -2346,13 +2373,15 @@ module drm_tb;
       "resets":   run_resets();
       "ring":     run_ring();
       "mbist":    run_mbist();
-      "workload": begin
-        run_case(case_name);
-        run_uneven_segments();
-      end
+      "workload": run_workload();
       "tfci_errors": begin
         run_case(case_name);
         run_case("frame_rules");
+        run_case("tfci_timeout_final");
+        run_case("tfci_stale");
+        run_case("tfci_behind");
+        run_case("tfci_waiting");
+        run_case("tfci_waiting_four");
       end
       "compressed": begin
         run_case(case_name);
@@ -2366,6 +2395,7 @@ module drm_tb;
         run_case(case_name);
         run_case("long_blocks");
         run_case("short_closings");
+        run_case("lost_frames");
       end
       "short_frames": begin
         run_case(case_name);
