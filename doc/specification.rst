@@ -313,14 +313,18 @@ TTI regions
 The state of a region is split between the top and its lane. The top
 keeps, for each lane and region (4 x 32), a reserved bit and a written bit
 (a frame with N > 0 has been released into the region since reset). The
-lane keeps, for each of its 32 regions, a bad bit, an open bit, the next
-expected frame index and the region's last N. The lane sees every segment
+lane keeps, for each of its 32 regions, a bad bit, an open bit, the CFN
+expected next and the region's last N. The expected CFN records which TTI
+the region holds, and its index is CFN mod F. The lane sees every segment
 of its frames in order, the dropped ones as marks, so it can keep this state
 without a round trip to the top.
 
 * A segment with N > 0 and index n = 0 opens the region and clears its bad
-  bit. A segment whose index is not the expected one sets the bad bit. The
-  segment records its N as the region's last N.
+  bit. Any other segment continues the TTI only if the region is open and
+  the segment's CFN is the expected one, and otherwise sets the bad bit. A
+  segment or mark of another TTI therefore never continues the region, even
+  when its index is the expected one. The segment records its N as the
+  region's last N.
 * A segment with n = F - 1 closes the TTI. The lane queues the region for
   reading after the segment's last write, with the bad bit, and clears the
   open bit.

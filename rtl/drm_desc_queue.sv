@@ -49,6 +49,7 @@ module drm_desc_queue (
 
     // FRAME TRACKING
     logic [5:0]  frame_user;
+    logic [7:1]  frame_cfn;
     logic        frame_drop;
     logic [3:0]  segments_left;
     logic [12:0] symbols_left;          // length less the received counts so far, signed
@@ -113,12 +114,14 @@ module drm_desc_queue (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_user <= '0;
+            frame_cfn <= '0;
             frame_drop <= 1'b0;
             segments_left <= '0;
             symbols_left <= '0;
             expected_kind <= KIND_A;
         end else if (beat_header) begin
             frame_user <= desc_data[36:31];
+            frame_cfn <= desc_data[44:38];
             frame_drop <= desc_data[26];
             segments_left <= beat_segments;
             symbols_left <= desc_data[26] ? 13'd0 : {1'b0, desc_data[11:0]};
@@ -176,6 +179,14 @@ module drm_desc_queue (
     assign hdr_drop = header_head[26];
 
     // SEGMENT STORAGE
+    // Segment A keeps the frame's CFN in place of its index, close bit and
+    // base, which the lane takes back from CFN mod F and the column:
+    //   bits 61:59  CFN 2:0
+    //   bits 52:47  zero
+    //   bits 46:43  CFN 7:4
+    //   bit  40     CFN 3
+    // CFN bit 0 is index bit 0 whenever F > 1, and a TTI of one frame never
+    // needs its CFN.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_a <= '0;
@@ -185,7 +196,8 @@ module drm_desc_queue (
         end else if (beat_segment && !slot_full[slot_write_pointer]) begin
             case (beat_kind)
                 KIND_A: begin
-                    slot_a[slot_write_pointer] <= desc_data[61:0];
+                    slot_a[slot_write_pointer] <= {frame_cfn[2:1], desc_data[59:53], 6'd0, frame_cfn[7:4],
+                                                   desc_data[42:41], frame_cfn[3], desc_data[39:0]};
                     slot_user[slot_write_pointer] <= frame_user;
                 end
                 KIND_B: slot_b[slot_write_pointer] <= desc_data[59:0];

@@ -342,7 +342,7 @@ module drm_lane (
     logic [9:0]  pl_base;
     logic [4:0]  pl_region;
     logic        pl_mark;
-    logic [2:0]  pl_index;
+    logic [7:0]  pl_cfn;
     logic [2:0]  pl_trch;
     logic [5:0]  pl_user;
     logic        count_error;
@@ -382,7 +382,7 @@ module drm_lane (
         .pl_base         (pl_base),
         .pl_region       (pl_region),
         .pl_mark         (pl_mark),
-        .pl_index        (pl_index),
+        .pl_cfn          (pl_cfn),
         .pl_trch         (pl_trch),
         .pl_user         (pl_user),
         .count_error     (count_error)
@@ -432,7 +432,7 @@ module drm_lane (
         .pl_base       (pl_base),
         .pl_region     (pl_region),
         .pl_mark       (pl_mark),
-        .pl_index      (pl_index),
+        .pl_cfn        (pl_cfn),
         .pl_trch       (pl_trch),
         .pl_user       (pl_user),
         .job_valid     (job_valid),

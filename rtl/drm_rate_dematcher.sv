@@ -42,7 +42,7 @@ module drm_rate_dematcher (
     output logic [9:0]  pl_base,
     output logic [4:0]  pl_region,
     output logic        pl_mark,
-    output logic [2:0]  pl_index,
+    output logic [7:0]  pl_cfn,
     output logic [2:0]  pl_trch,
     output logic [5:0]  pl_user,
     output logic        count_error
@@ -61,6 +61,23 @@ module drm_rate_dematcher (
         logic [2:0] sum;
         sum = {1'b0, value} + {1'b0, step};
         return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+    endfunction
+
+    // The last frame of a TTI has CFN mod F = F - 1.
+    function automatic logic closes_tti(input logic [2:0] cfn, input logic [1:0] tti);
+        logic [2:0] mask;
+        mask = {tti == 2'd3, tti[1], tti != 2'd0};
+        return (cfn & mask) == mask;
+    endfunction
+
+    // The last frame's column is base + (F - 1) W, W = ceil(N/8), so the
+    // base is column + W - F W for a closing segment or mark (a mark has
+    // N = 0 and its column is the base).
+    function automatic logic [9:0] tti_base(input logic [9:0] column, input logic [12:0] n,
+                                            input logic [1:0] tti);
+        logic [9:0] width;
+        width = 10'((n + 13'd7) >> 3);
+        return column + width - (width << tti);
     endfunction
 
     // SEGMENT RECORDS
@@ -542,7 +559,7 @@ module drm_rate_dematcher (
 
     // SEGMENT START
     always_comb begin
-        load_close = record_a[record_load_slot][40];
+        load_close = closes_tti(record_a[record_load_slot][61:59], record_a[record_load_slot][42:41]);
         load_mark = record_a[record_load_slot][58];
         load_empty = (record_a[record_load_slot][24:12] == 13'd0);
         load_received = record_a[record_load_slot][11:0];
@@ -662,12 +679,14 @@ module drm_rate_dematcher (
     always_comb begin
         pl_column = record_a[record_place_slot][36:27];
         pl_n = record_a[record_place_slot][24:12];
-        pl_close = record_a[record_place_slot][40];
+        pl_close = closes_tti(record_a[record_place_slot][61:59], record_a[record_place_slot][42:41]);
         pl_tti = record_a[record_place_slot][42:41];
-        pl_base = record_a[record_place_slot][52:43];
+        pl_base = tti_base(record_a[record_place_slot][36:27], record_a[record_place_slot][24:12],
+                           record_a[record_place_slot][42:41]);
         pl_region = record_a[record_place_slot][57:53];
         pl_mark = record_a[record_place_slot][58];
-        pl_index = record_a[record_place_slot][61:59];
+        pl_cfn = {record_a[record_place_slot][46:43], record_a[record_place_slot][40],
+                  record_a[record_place_slot][61:59]};
         pl_trch = record_a[record_place_slot][39:37];
         pl_user = record_user[record_place_slot];
     end

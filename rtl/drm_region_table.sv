@@ -13,7 +13,7 @@ module drm_region_table (
     input  logic [9:0]  pl_base,
     input  logic [4:0]  pl_region,
     input  logic        pl_mark,
-    input  logic [2:0]  pl_index,
+    input  logic [7:0]  pl_cfn,
     input  logic [2:0]  pl_trch,
     input  logic [5:0]  pl_user,
 
@@ -33,23 +33,29 @@ module drm_region_table (
     output logic        lookup_bad
 );
 
+    // REGION STATE CODES
+    // An open TTI that is still good keeps the CFN its next segment must
+    // carry. That CFN is never a multiple of F, so its bits 2:0 are never
+    // all clear, and those codes mark a closed good region or a bad one.
+    localparam logic [7:0] STATE_CLOSED = 8'h00;
+    localparam logic [7:0] STATE_BAD = 8'h08;
+
     // REGION ENTRIES
-    logic [31:0]       entry_bad;
-    logic [31:0]       entry_open;
-    logic [31:0][2:0]  entry_next;
+    logic [31:0][7:0]  entry_state;
     logic [31:0][12:0] entry_last_n;
 
     // SEGMENT RESULT
     logic        segment_push;
 
     logic [4:0]  read_region;
+    logic [7:0]  read_state;
     logic        read_bad;
-    logic        read_open;
-    logic [2:0]  read_next;
     logic [12:0] read_last_n;
+    logic [2:0]  index_mask;
     logic        filled;
     logic        update;
     logic        update_bad;
+    logic [7:0]  update_state;
     logic        start_push;
     logic [12:0] start_n;
     logic        result_push;
@@ -58,9 +64,8 @@ module drm_region_table (
     // The reader looks up a job's N and bad bit through the same port, in
     // any cycle without a segment start.
     assign read_region = pl_start ? pl_region : lookup_region;
-    assign read_bad = entry_bad[read_region];
-    assign read_open = entry_open[read_region];
-    assign read_next = entry_next[read_region];
+    assign read_state = entry_state[read_region];
+    assign read_bad = (read_state[2:0] == 3'd0) && read_state[3];
     assign read_last_n = entry_last_n[read_region];
 
     assign lookup_ready = !pl_start;
@@ -71,15 +76,29 @@ module drm_region_table (
     assign filled = (pl_n != 13'd0);
     assign update = pl_start && (pl_mark || filled);
 
-    // Index 0 starts a new TTI with a clean bad bit. Any other index sets the
-    // bit unless it continues an open TTI exactly.
+    // Index 0 starts a new TTI with a clean bad bit. Any other segment is
+    // bad unless its CFN is the one the region expects, which a closed or
+    // bad region never does. A TTI that stays open only steps its index, so
+    // the increment never carries out of bits 2:0.
+    assign index_mask = {pl_tti == 2'd3, pl_tti[1], pl_tti != 2'd0};
+
     always_comb begin
         if (pl_mark) begin
             update_bad = 1'b1;
-        end else if (pl_index == 3'd0) begin
+        end else if ((pl_cfn[2:0] & index_mask) == 3'd0) begin
             update_bad = 1'b0;
         end else begin
-            update_bad = read_bad || !read_open || (pl_index != read_next);
+            update_bad = (pl_cfn != read_state);
+        end
+    end
+
+    always_comb begin
+        if (update_bad) begin
+            update_state = STATE_BAD;
+        end else if (pl_close) begin
+            update_state = STATE_CLOSED;
+        end else begin
+            update_state = {pl_cfn[7:3], pl_cfn[2:0] + 3'd1};
         end
     end
 
@@ -91,9 +110,7 @@ module drm_region_table (
     // without a hold multiplexer.
     for (genvar r = 0; r < 32; r++) begin : g_region
         logic        entry_clk;
-        logic        bad;
-        logic        open;
-        logic [2:0]  next;
+        logic [7:0]  state;
         logic [12:0] last_n;
 
         drm_clock_gate u_gate (
@@ -105,21 +122,15 @@ module drm_region_table (
 
         always_ff @(posedge entry_clk or negedge rst_n) begin
             if (!rst_n) begin
-                bad <= 1'b0;
-                open <= 1'b0;
-                next <= '0;
+                state <= STATE_CLOSED;
                 last_n <= '0;
             end else begin
-                bad <= update_bad;
-                open <= !pl_close;
-                next <= pl_index + 3'd1;
+                state <= update_state;
                 last_n <= start_n;
             end
         end
 
-        assign entry_bad[r] = bad;
-        assign entry_open[r] = open;
-        assign entry_next[r] = next;
+        assign entry_state[r] = state;
         assign entry_last_n[r] = last_n;
     end
 
