@@ -274,6 +274,20 @@ the engine serves other lanes meanwhile. The kept segment is sent when its
 lane is next served, unless another lane's segment has needed the engine's
 registers, in which case it is read again.
 
+A lane's next frame is decided while the lane still sends the frame before
+it. Once that frame's header has left and the lane waits for credits, the
+engine takes up the lane's next waiting frame. The decided frame loads the
+lane's emit context at once, and the drop flag, CFN and table bases that
+the older frame's last segments still need move to a finishing register.
+There is one such register for the four lanes, so only one lane at a time
+has a frame decided ahead. The new header follows the older frame's last C
+beat in the next cycle. That beat waits for room in the lane's segment
+queue, so the header reaches the deinterleaver about when the dematcher
+starts the older frame's last segment, and the read of the new frame's
+first block (about 37 cycles) is what remains between frames. A 2,400-symbol
+frame of eight unpunctured segments then clears in at most 677 cycles over
+the splits we measured (2,393 + 7 x 1, the worst, took 722 before).
+
 TFCI store
 ~~~~~~~~~~
 
@@ -510,10 +524,12 @@ Unit interfaces inside the lane
 
 The descriptor queue splits the beats into a header queue (two entries,
 enough for the two frames that a lane can hold) and a segment queue (six
-beats, the credit count). The deinterleaver pops a header when it starts a
-frame, so it can start the next frame's first block while the dematcher
-still works on the current frame's last segment. The dematcher pops the
-three beats of a segment when it starts the segment.
+beats). The scheduler holds seven credits a lane. A segment takes three at
+once, so no more than two segments and a header are ever in flight, and a
+header can go out while both segment slots are full. The deinterleaver pops
+a header when it starts a frame, so it can start the next frame's first
+block while the dematcher still works on the current frame's last segment.
+The dematcher pops the three beats of a segment when it starts the segment.
 
 The deinterleaver's output is a queue of registers, so the take count does
 not run through the block buffer's read multiplexer:
@@ -604,7 +620,7 @@ in_release      out   pulse: a frame buffer has been freed (two credits
 desc_valid      in    descriptor beat for this lane
 desc_data[63:0] in    descriptor
 desc_release    out   pulse: a descriptor beat has left the lane's queue
-                      (six credits after reset)
+                      (seven credits after reset)
 out_valid       out   TTI beat
 out_data[63:0]  out   values
 out_count[2:0]  out   values in the beat, 0 meaning eight

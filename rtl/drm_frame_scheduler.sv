@@ -129,7 +129,33 @@ module drm_frame_scheduler (
 
     context_t [3:0]        emit_context;
 
+    // FINISHING FRAME
+    // A lane's next frame may be decided while the lane still sends the
+    // segments of the frame before it. The new frame then takes the lane's
+    // emit context at once, and the few fields that the older frame's last
+    // segments still need move to this register, shared by the lanes, until
+    // its last C beat has left.
+    typedef struct packed {
+        logic        drop;
+        logic [7:0]  cfn;
+        logic [7:0]  channel_base;
+        logic [7:0]  row_base;
+    } finish_t;
+
+    logic                  finishing_valid;
+    logic [1:0]            finishing_lane;
+    finish_t               finishing;
+    finish_t               current;        // emission fields of the engine's lane
+    finish_t               picked;         // and of the lane chosen in IDLE
+    logic                  finishing_load;
+    logic                  finishing_done;
+
     // CREDITS
+    // A segment takes three credits at once, so seven never put more than
+    // two segments and a header in flight, which the lane's queues hold. The
+    // seventh lets a frame's header follow its last segment without a wait.
+    localparam logic [2:0] CREDITS = 3'd7;
+
     logic [3:0][2:0]       credit;
     logic [3:0][2:0]       credit_next;    // with this cycle's returns
     logic [3:0]            sent;           // a beat leaves in this cycle
@@ -404,14 +430,20 @@ module drm_frame_scheduler (
 
     // JOB SELECTION
     logic [3:0] job;
+    logic [3:0] emit_job;
+    logic [3:0] decide_job;
     logic [1:0] pick;
     logic       pick_found;
 
     // A credit returned in this cycle counts, because a beat leaves in the
     // next cycle at the earliest and no beat leaves in a choosing state.
+    // A lane's next frame is decided while the lane waits for credits once
+    // the current frame's header has left and the finishing register is free.
     for (genvar l = 0; l < 4; l++) begin : g_job
         assign credit_next[l] = credit[l] + {2'b00, desc_release[l]};
-        assign job[l] = emit_active[l] ? (emit_header[l] ? (credit_next[l] != 3'd0) : (credit_next[l] >= 3'd3)) : (queue_fill[l] != 2'd0);
+        assign emit_job[l] = emit_active[l] && (emit_header[l] ? (credit_next[l] != 3'd0) : (credit_next[l] >= 3'd3));
+        assign decide_job[l] = (queue_fill[l] != 2'd0) && (!emit_active[l] || (!emit_header[l] && !finishing_valid));
+        assign job[l] = emit_job[l] || decide_job[l];
     end
 
     always_comb begin
@@ -448,12 +480,11 @@ module drm_frame_scheduler (
     assign fetch_idle = !fetch_row_pending && (fetch_responses == 2'd0);
 
     // A segment is ready once its calculation is done and the next one's
-    // reads are in; a mark needs neither. The lane being emitted has no job
-    // while it lacks credits, so any job then belongs to another lane.
+    // reads are in; a mark needs neither.
     logic segment_ready;
     logic a_send;
 
-    assign segment_ready = emit_context[lane].drop || ((calc_done || calc_ready) && fetch_idle);
+    assign segment_ready = current.drop || ((calc_done || calc_ready) && fetch_idle);
     assign a_send = (state == E_CALC) && segment_ready && (credit_next[lane] >= 3'd3);
 
     // A calculation finishes with a one-cycle pulse, which is kept until the
@@ -475,7 +506,7 @@ module drm_frame_scheduler (
     logic [63:0] c_beat;
     logic        segment_mark;
 
-    assign segment_mark = emit_context[lane].drop;
+    assign segment_mark = current.drop;
 
     assign header_beat = {2'd0, 17'd0, emit_context[lane].cfn, emit_context[lane].user, emit_context[lane].segments, emit_context[lane].drop, emit_context[lane].u, emit_context[lane].phch, emit_context[lane].length};
     assign a_beat = {2'd1, segment_index, segment_mark, segment_region, segment_base, segment_tti, segment_close, emit_channel[lane], segment_column, (segment_mark ? 2'd0 : calc_mode), segment_n, (segment_mark ? 12'd0 : 12'(segment_n + segment_delta))};
@@ -563,6 +594,8 @@ module drm_frame_scheduler (
             emit_header <= '0;
             emit_remaining <= '0;
             emit_channel <= '0;
+            finishing_valid <= 1'b0;
+            finishing_lane <= '0;
         end else begin
             tfci_read_request <= 1'b0;
             tfci_clear_request <= 1'b0;
@@ -581,7 +614,7 @@ module drm_frame_scheduler (
             // NEXT SEGMENT READS
             if (fetch_row_pending && read_remaining == 4'd0) begin
                 read_sel <= 1'b1;
-                read_addr <= emit_context[lane].row_base + 8'(fetch_channel);
+                read_addr <= current.row_base + 8'(fetch_channel);
                 read_remaining <= 4'd1;
                 fetch_row_pending <= 1'b0;
             end
@@ -605,21 +638,21 @@ module drm_frame_scheduler (
                     if (pick_found) begin
                         lane <= pick;
                         served <= pick;
-                        if (!emit_active[pick]) begin
+                        if (!emit_job[pick]) begin
                             state <= D_START;
                         end else if (emit_header[pick]) begin
                             state <= E_HEADER;
                         end else if (prepared && (prepared_lane == pick)) begin
                             prepared <= 1'b0;
-                            cfn <= emit_context[pick].cfn;
+                            cfn <= picked.cfn;
                             state <= E_CALC;
                         end else begin
                             prepared <= 1'b0;
                             fetch_ready <= 1'b0;
                             state <= E_PARAM;
-                            cfn <= emit_context[pick].cfn;
+                            cfn <= picked.cfn;
                             read_sel <= 1'b0;
-                            read_addr <= emit_context[pick].channel_base + 8'(emit_channel[pick]);
+                            read_addr <= picked.channel_base + 8'(emit_channel[pick]);
                             read_remaining <= 4'd1;
                         end
                     end
@@ -803,10 +836,15 @@ module drm_frame_scheduler (
                 D_FINISH: begin
                     queue_pop <= 1'b1;
                     held_valid[lane] <= 1'b0;
-                    emit_active[lane] <= 1'b1;
-                    emit_header[lane] <= 1'b1;
-                    emit_remaining[lane] <= channels;
-                    emit_channel[lane] <= 3'd0;
+                    if (finishing_load) begin
+                        finishing_valid <= 1'b1;
+                        finishing_lane <= lane;
+                    end else begin
+                        emit_active[lane] <= 1'b1;
+                        emit_header[lane] <= 1'b1;
+                        emit_remaining[lane] <= channels;
+                        emit_channel[lane] <= 3'd0;
+                    end
                     frame_event <= !drop;
                     drop_event <= drop;
                     error_set <= reason;
@@ -827,9 +865,9 @@ module drm_frame_scheduler (
                 // The TFCS row is requested as soon as the channel word has
                 // been granted, so the two reads overlap.
                 E_PARAM: begin
-                    if (!row_requested && read_remaining == 4'd0 && !emit_context[lane].drop) begin
+                    if (!row_requested && read_remaining == 4'd0 && !current.drop) begin
                         read_sel <= 1'b1;
-                        read_addr <= emit_context[lane].row_base + 8'(emit_channel[lane]);
+                        read_addr <= current.row_base + 8'(emit_channel[lane]);
                         read_remaining <= 4'd1;
                         row_requested <= 1'b1;
                     end
@@ -839,7 +877,7 @@ module drm_frame_scheduler (
                         segment_index <= word_index;
                         segment_region <= word_region;
                         segment_base <= word_base;
-                        if (emit_context[lane].drop) begin
+                        if (current.drop) begin
                             segment_delta <= '0;
                             state <= E_REGION;
                         end else begin
@@ -851,7 +889,7 @@ module drm_frame_scheduler (
                 E_ROW: begin
                     if (!row_requested) begin
                         read_sel <= 1'b1;
-                        read_addr <= emit_context[lane].row_base + 8'(emit_channel[lane]);
+                        read_addr <= current.row_base + 8'(emit_channel[lane]);
                         read_remaining <= 4'd1;
                         row_requested <= 1'b1;
                     end
@@ -861,7 +899,7 @@ module drm_frame_scheduler (
                         row_requested <= 1'b0;
                         if (emit_remaining[lane] != 4'd1) begin
                             read_sel <= 1'b0;
-                            read_addr <= emit_context[lane].channel_base + 8'(emit_channel[lane]) + 8'd1;
+                            read_addr <= current.channel_base + 8'(emit_channel[lane]) + 8'd1;
                             read_remaining <= 4'd1;
                             fetch_row_pending <= 1'b1;
                             fetch_responses <= 2'd2;
@@ -874,7 +912,7 @@ module drm_frame_scheduler (
                 // A mark carries N = 0, so its column word is the region base.
                 E_REGION: begin
                     segment_close <= geometry_close;
-                    if (emit_context[lane].drop) begin
+                    if (current.drop) begin
                         segment_n <= '0;
                         segment_width <= '0;
                     end else begin
@@ -893,7 +931,7 @@ module drm_frame_scheduler (
                 // lane has room for all three beats. A segment loaded while
                 // the one before it was sent has had no credit check, so it
                 // waits here, and is kept for the lane's next turn when
-                // another lane has work. The A beat is the last to read the
+                // the engine has other work. The A beat is the last to read the
                 // segment registers, so the next segment loads with it and
                 // its calculation starts. The calculator changes its results
                 // only in its last cycle, after the C beat has left.
@@ -914,7 +952,7 @@ module drm_frame_scheduler (
                             fetch_ready <= 1'b0;
                             if (emit_remaining[lane] > 4'd2) begin
                                 read_sel <= 1'b0;
-                                read_addr <= emit_context[lane].channel_base + 8'(fetch_channel) + 8'd1;
+                                read_addr <= current.channel_base + 8'(fetch_channel) + 8'd1;
                                 read_remaining <= 4'd1;
                                 fetch_row_pending <= 1'b1;
                                 fetch_responses <= 2'd2;
@@ -953,6 +991,19 @@ module drm_frame_scheduler (
                     end else begin
                         state <= IDLE;
                     end
+
+                    // The decided frame follows. Its header leaves next
+                    // when a credit is left after this beat.
+                    if (finishing_done) begin
+                        finishing_valid <= 1'b0;
+                        emit_active[lane] <= 1'b1;
+                        emit_header[lane] <= 1'b1;
+                        emit_remaining[lane] <= emit_context[lane].segments;
+                        emit_channel[lane] <= 3'd0;
+                        if (credit_next[lane] >= 3'd2) begin
+                            state <= E_HEADER;
+                        end
+                    end
                 end
 
                 default: begin
@@ -988,6 +1039,38 @@ module drm_frame_scheduler (
         assign emit_context[l] = stored;
     end
 
+    // FINISHING REGISTER
+    assign finishing_load = (state == D_FINISH) && emit_active[lane];
+    assign finishing_done = (state == E_SEND_C) && (emit_remaining[lane] == 4'd1) && finishing_valid && (finishing_lane == lane);
+
+    always_comb begin
+        current = {emit_context[lane].drop, emit_context[lane].cfn, emit_context[lane].channel_base, emit_context[lane].row_base};
+        if (finishing_valid && (finishing_lane == lane)) begin
+            current = finishing;
+        end
+        picked = {emit_context[pick].drop, emit_context[pick].cfn, emit_context[pick].channel_base, emit_context[pick].row_base};
+        if (finishing_valid && (finishing_lane == pick)) begin
+            picked = finishing;
+        end
+    end
+
+    logic finishing_clk;
+
+    drm_clock_gate u_finishing_gate (
+        .clk       (clk),
+        .enable    (finishing_load),
+        .scan_en   (scan_en),
+        .gated_clk (finishing_clk)
+    );
+
+    always_ff @(posedge finishing_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            finishing <= '0;
+        end else begin
+            finishing <= current;
+        end
+    end
+
     // QUEUE AND CREDIT BOOKKEEPING
     // A credit is taken in the cycle that its beat is sent, so the job
     // choice in the following IDLE cycle already sees it.
@@ -1008,7 +1091,7 @@ module drm_frame_scheduler (
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_fill[l] <= '0;
-                credit[l] <= 3'd6;
+                credit[l] <= CREDITS;
             end else begin
                 queue_fill[l] <= queue_fill[l] + {1'b0, push_lane[l]} - {1'b0, pop_lane[l]};
                 credit[l] <= credit[l] + {2'b00, desc_release[l]} - {2'b00, sent[l]};
