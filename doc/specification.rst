@@ -142,16 +142,16 @@ F and the frame's index n in its TTI (n = CFN mod F), as TS 25.212 section
   a = 2 and dN' = floor(dN/2), parity 2 has a = 1 and dN' = ceil(dN/2).
 * Convolutional, uncoded and repetition: R = dN' mod X (in 0 to X - 1). If
   R != 0 and 2R <= X, q = ceil(X/R), else q = ceil(X/(R - X)), a signed
-  number. If q is even, q' = q + gcd(|q|, F)/F, else q' = q. For x = 0 to
-  F - 1, S(|floor(x q')| mod F) = |floor(x q')| div F.
-* Turbo parity stream b (2 for parity 1, 3 for parity 2): q = floor(X/|dN'|).
+  number. If q is even, q' = q + gcd(\|q\|, F)/F, else q' = q. For x = 0 to
+  F - 1, S(\|floor(x q')\| mod F) = \|floor(x q')\| div F.
+* Turbo parity stream b (2 for parity 1, 3 for parity 2): q = floor(X/\|dN'\|).
   If q <= 2, S((3r + b - 1) mod F) = r mod 2 for r = 0 to F - 1. Otherwise,
   if q is even, q' = q - gcd(q, F)/F, else q' = q, and for x = 0 to F - 1,
   with r = ceil(x q') mod F, S((3r + b - 1) mod F) = ceil(x q') div F.
-* e_ini = (a S(P1_F(n)) |dN'| + 1) mod (a X) for convolutional and
-  uncoded channels, and (a S(P1_F(n)) |dN'| + X) mod (a X) for turbo parity
+* e_ini = (a S(P1_F(n)) \|dN'\| + 1) mod (a X) for convolutional and
+  uncoded channels, and (a S(P1_F(n)) \|dN'\| + X) mod (a X) for turbo parity
   streams. A result of 0 is replaced by a X.
-* e_plus = a X, e_minus = a |dN'|.
+* e_plus = a X, e_minus = a \|dN'\|.
 
 P1_F is the 1st-interleaver column permutation: <0> for F = 1, <0, 1> for
 2, <0, 2, 1, 3> for 4 and <0, 4, 2, 6, 1, 5, 3, 7> for 8. A stream with
@@ -357,8 +357,8 @@ bit:
 * its TFCI is not below the user's ``tfc_count``: ``tfci_range``;
 * no format's sizes add up to L: ``size_mismatch``;
 * a segment of the matching format has dN > 7 N or N + dN < 0, or a turbo
-  segment punctures more than its parity positions (|floor(dN/2)| or
-  |ceil(dN/2)| above floor(N/3)): ``config``.
+  segment punctures more than its parity positions (\|floor(dN/2)\| or
+  \|ceil(dN/2)\| above floor(N/3)): ``config``.
 
 A dropped frame frees its frame buffer, marks the open TTI of each of the
 user's channels that holds the frame bad, and sets its error bit. A frame of
@@ -470,8 +470,8 @@ rate dematcher           takes up to four symbols and places up to four
                          positions a cycle, whichever binds first
 1st-deinterleaver        packs values into 64-bit words of the column and
 writer                   writes them under a byte mask
-region table             bad, open, next index and last N of the lane's 32
-                         regions; queues a closed TTI for reading
+region table             bad, open, expected CFN and last N of the lane's
+                         32 regions; queues a closed TTI for reading
 TTI reader               reads a closed TTI row block by row block, F words
                          at a time, and sends beats to the top
 lane MBIST               March C- on the lane's four macros
@@ -639,7 +639,7 @@ Top
 =======================  ==================================================
 unit                     job
 =======================  ==================================================
-symbol input             ``sym_`` port, lane lookup, frame length, in_ bus
+symbol input             ``sym_`` port, lane lookup, frame length, ``in_`` bus
 TFCI store               latest TFCI and CFN of each user
 frame scheduler          user context, TFCS rows, drop rules, accumulator
                          parameters, regions, descriptors
@@ -661,41 +661,41 @@ Every lane port is registered inside the lane next to its pin, and the top
 registers every lane signal next to the lane's pins, so flow control runs on
 credits rather than on a combinational ready.
 
-==============  ====  ===================================================
-port            dir   meaning
-==============  ====  ===================================================
-in_valid        in    symbol beat for this lane
-in_first        in    first beat of a frame
-in_last         in    last beat of a frame
-in_count[2:0]   in    symbols in the beat, 0 meaning eight
-in_data[47:0]   in    symbols
-in_release      out   pulse: a frame buffer has been freed (two credits
-                      after reset)
-desc_valid      in    descriptor beat for this lane
-desc_data[63:0] in    descriptor
-desc_release    out   pulse: a descriptor beat has left the lane's queue
-                      (seven credits after reset)
-out_valid       out   TTI beat
-out_data[63:0]  out   values
-out_count[2:0]  out   values in the beat, 0 meaning eight
-out_first       out   first beat of a block
-out_last        out   last beat of a block
-out_user[5:0]   out   user
-out_trch[2:0]   out   channel
-out_bad         out   the block's TTI lost a frame
-out_region[4:0] out   region, for the top's reservation
-out_pending     out   level: a block is waiting to be sent
-out_length[10:0] out  beats of that block, valid with out_pending
-out_release     in    pulse: one credit for the block being sent
-mbist_start     in    pulse: start March C-
-mbist_done      out   level: finished since the last start
-mbist_fail[3:0] out   frame buffer 0, 1, TTI buffer 0, 1 failed
-err_desc        out   pulse: a descriptor did not fit the stored frame
-scan_*          in/out four chains, enable and mode
-==============  ====  ===================================================
+================  ======  ===================================================
+port              dir     meaning
+================  ======  ===================================================
+in_valid          in      symbol beat for this lane
+in_first          in      first beat of a frame
+in_last           in      last beat of a frame
+in_count[2:0]     in      symbols in the beat, 0 meaning eight
+in_data[47:0]     in      symbols
+in_release        out     pulse: a frame buffer has been freed (two credits
+                          after reset)
+desc_valid        in      descriptor beat for this lane
+desc_data[63:0]   in      descriptor
+desc_release      out     pulse: a descriptor beat has left the lane's queue
+                          (seven credits after reset)
+out_valid         out     TTI beat
+out_data[63:0]    out     values
+out_count[2:0]    out     values in the beat, 0 meaning eight
+out_first         out     first beat of a block
+out_last          out     last beat of a block
+out_user[5:0]     out     user
+out_trch[2:0]     out     channel
+out_bad           out     the block's TTI lost a frame
+out_region[4:0]   out     region, for the top's reservation
+out_pending       out     level: a block is waiting to be sent
+out_length[10:0]  out     beats of that block, valid with out_pending
+out_release       in      pulse: one credit for the block being sent
+mbist_start       in      pulse: start March C-
+mbist_done        out     level: finished since the last start
+mbist_fail[3:0]   out     frame buffer 0, 1, TTI buffer 0, 1 failed
+err_desc          out     pulse: a descriptor did not fit the stored frame
+scan_*            in/out  four chains, enable and mode
+================  ======  ===================================================
 
-The in_ and desc_ data buses are shared by the four lanes, with a valid for
-each lane.
+The ``in_`` and ``desc_`` data buses are shared by the four lanes, with a
+valid for each lane.
 
 Clocks, resets and modes
 ------------------------
