@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added rows
 R13 to R18, and the widened west column (R24) was reviewed again in rows
-R25 to R27. Each row gives the failing case, its severity, the fix now in
+R25 to R27. Rows R29 to R31 are faults found later by driving the ports of
+the signed-off design against the specification. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. A test named here
 that does not exist yet, or does not pass yet, is listed in the README's
 open items.
@@ -310,3 +311,56 @@ open items.
        535,515 um2 (526,774 frozen). Both levels need a new physical pass.
      - bench case ``uneven_segments`` in the bench run ``workload``, with
        the assertions on the 8-cycle bound and on the job queue active
+   * - R29
+     - User 11 on lane 0 with one channel at F = 2 sends CFN 8, 9, 10, 13,
+       14 and 15, and CFN 11 and 12 never arrive. The region's next index
+       after CFN 10 is 1, so CFN 13 (index 1 of the next TTI) continues the
+       TTI of CFN 10, and that block leaves good with column 0 from CFN 10.
+       The same hole shows at F = 4 and with alternate regions.
+     - high
+     - Each region keeps the CFN that its open TTI expects next in an 8-bit
+       state that also codes closed and bad. A segment continues the TTI
+       only when the region is open and its CFN is exactly the expected
+       one, so a segment or mark of another TTI never continues it. The
+       lane derives the index, the close flag and the region base from the
+       frame's CFN, which its descriptor queue keeps from the header. The
+       lane grows by 7,655 um2 scanned.
+     - bench case ``lost_frames`` in the bench run ``tti``
+   * - R30
+     - Four users, one on each lane, each send frame A and then frame B
+       with its TFCI, while ``dec_ready`` is low, so B waits for its region.
+       The TFCI of the next CFN arrives 20 to 80 cycles after B's last
+       beat, before the shared engine has read B's TFCI from the store, so
+       B is dropped as late and the store reports a replacement. A frame
+       whose time-out has run out while it waits for a region is processed
+       with a TFCI that comes later, because each retry resolves the TFCI
+       again and tests a match ahead of the time-out.
+     - high
+     - Each queue entry resolves its TFCI on its own, when the frame enters
+       the queue and whenever a TFCI of its user reaches the store's port,
+       and keeps the outcome (bound, late or timed out) until the engine
+       takes the frame. A TFCI that binds a waiting frame is not stored. A
+       time-out is checked for each lane every fourth cycle and is final.
+       The top shrinks by 7,879 um2 scanned, since the bound value reuses
+       the entry's time stamp.
+     - bench cases ``tfci_waiting``, ``tfci_waiting_four``,
+       ``tfci_behind``, ``tfci_stale`` and ``tfci_timeout_final`` in the
+       bench run ``tfci_errors``
+   * - R31
+     - Two users alternate frames on one lane, each split 2,393 + 7 x 1.
+       The dematcher spends 617 cycles on the large segment, the seven small
+       ones follow through the two-segment descriptor queue at 6 to 7.5
+       cycles each, and only then does the scheduler decide the next frame,
+       whose header reaches the lane 46 cycles later: 722 cycles a frame,
+       against 680. Six other splits with small segments behind large ones
+       take 685 to 715.
+     - high
+     - The scheduler decides a lane's next frame while the lane waits for
+       credits once the current frame's header has left, and loads it into
+       the lane's emit context at once. The 25 bits that the current
+       frame's last segments still need move into one finishing register
+       shared by the lanes, and a lane holds seven credits, so the next
+       header follows the last C beat at once. The worst split takes 677
+       cycles. The top grows by 2,060 um2 scanned.
+     - bench case ``alternating_splits`` in the bench run ``workload``,
+       whose ``frame_cycles`` is the worst over every split
