@@ -39,6 +39,9 @@ source flow/pin_buffers.tcl
 buffer_far_clock_pins eco $eco_clock_buffer $eco_clock_reach
 limit_clock_fanout eco $clock_fanout_limit
 buffer_sram_inputs eco $eco_sram_buffer
+if {[info exists eco_sram_output_reach]} {
+    buffer_sram_outputs eco $eco_sram_buffer $eco_sram_output_reach
+}
 global_connect
 
 # REPAIR

@@ -64,3 +64,6 @@ set eco_clock_reach 150.0
 set eco_clock_buffer sg13g2_buf_8
 set eco_sram_buffer sg13g2_buf_4
 set eco_input_diodes 1
+# Run 22's placer put the flop of a frame-buffer output 265 um from its pin, and sign-off read 71.51 fF on
+# that output (64 allowed), so the lane buffers far SRAM outputs as the top does.
+set eco_sram_output_reach 150.0
