@@ -175,10 +175,11 @@ class Case:
               duplicate=False, extra=None, length=None, counts=None, strong=False,
               spacing=TFCI_SPACING):
         """Send one frame. tfci is "last" (TFCI just before the last beat),
-        "first" (before the first beat), a beat number (before that beat)
-        or None; value overrides the TFCI value, extra = (cfn, value) sends
-        another TFCI before the last beat, length replaces the frame by
-        random symbols of that length, counts gives the beat sizes, and
+        "first" (before the first beat), a beat number (before that beat),
+        ("after", k) (k cycles after the cycle in which the last beat is
+        taken) or None; value overrides the TFCI value, extra = (cfn, value)
+        sends another TFCI before the last beat, length replaces the frame
+        by random symbols of that length, counts gives the beat sizes, and
         spacing is the least number of cycles from the user's previous
         frame to the TFCI."""
         user = self.users[number]
@@ -212,6 +213,11 @@ class Case:
             self.time += 1
         self.completed[number] = self.time
         self.frames += 1
+
+        if isinstance(tfci, tuple):
+            if tfci[1] > 1:
+                self.idle(tfci[1] - 1)
+            self.tfci(number, cfn, tfci_value, spacing=0)
 
     # model run and files
 
@@ -462,6 +468,15 @@ def compressed():
     return case
 
 
+# After the error frames of user 40, two of its frames get their TFCI one and two cycles after
+# the last beat. A frame enters its queue two or three cycles after its last beat is taken, so one
+# of them meets the TFCI in the store's port register in that very cycle. Frame 14 then waits with
+# no TFCI until the TFCI of CFN 15 comes, which drops it as late and stays stored for frame 15.
+# Last, each of the 64 users stores a TFCI of its own CFN before its frame comes, so that every
+# store entry must hold its own TFCI and no other.
+SWEEP_USERS = [number for number in range(64) if number not in (40, 41, 42, 43)]
+
+
 def tfci_errors():
     case = Case("tfci_errors", 6, timeout=512)
     case.user(40, 0, 1, [Channel(0, alternate=True), Channel(1)],
@@ -469,6 +484,8 @@ def tfci_errors():
     for number, lane in ((41, 1), (42, 2), (43, 3)):
         case.user(number, lane, 1, [Channel(0), Channel(2, alternate=True)],
                   [[[(250, 50), (300, 0)]]])
+    for number in SWEEP_USERS:
+        case.user(number, number % 4, 1, [Channel(0)], [[[(8, 0)]]])
     case.layout()
     background = {41: 0, 42: 0, 43: 0}
 
@@ -502,6 +519,29 @@ def tfci_errors():
     others(1)
     case.frame(40, 11, tfc=1)
     others(1)
+
+    # TFCI at the queue entry
+    case.frame(40, 12, tfci=("after", 1))
+    others(1)
+    case.frame(40, 13, tfci=("after", 2))
+    others(1)
+
+    # later TFCI for a waiting frame
+    case.frame(40, 14, tfci=None)
+    case.idle(40)
+    case.tfci(40, 15, 0, spacing=0)
+    case.idle(40)
+    case.frame(40, 15, tfci=None)
+    case.idle(300)
+
+    # every store entry
+    cfns = {40: 16, 41: background[41], 42: background[42], 43: background[43]}
+    for number in SWEEP_USERS:
+        cfns[number] = 64 + number
+    for number in range(64):
+        case.tfci(number, cfns[number], 0, spacing=0)
+    for number in range(64):
+        case.frame(number, cfns[number], tfci=None)
     return case
 
 
