@@ -137,7 +137,19 @@ $(TOP)/15_eco_shift.odb: $(TOP)/14_eco_electrical.odb $(TOP)/reports/14_eco_elec
 $(TOP)/16_eco_check.odb: $(TOP)/15_eco_shift.odb $(TOP)/reports/15_eco_shift.spef $(TOP_ECO)
 	$(call run_stage,drm_top,flow/eco_incremental.tcl,16_eco_check,ECO_FROM=15_eco_shift ECO_TO=16_eco_check)
 
-LANE_FINAL_STAGE ?= 11_eco
+# The lane's second round repairs on its routed wires as extracted and routes again only the nets that it
+# changes, as the top's rounds do (run 22).
+$(LANE)/reports/%.spef: $(LANE)/%.odb flow/extract.tcl
+	$(call run_stage,drm_lane,flow/extract.tcl,$*_extract,EXTRACT_STAGE=$*)
+
+LANE_ECO := flow/eco_incremental.tcl flow/pin_buffers.tcl flow/common.tcl flow/drm_lane/settings.tcl \
+	constraints/drm_lane/func.sdc constraints/drm_lane/clocks.sdc
+
+$(LANE)/12_eco_timing.odb: $(LANE)/11_eco.odb $(LANE)/reports/11_eco.spef $(LANE_ECO)
+	cp $(LANE)/reports/eco_drc.rpt $(LANE)/reports/11_eco_drc.rpt
+	$(call run_stage,drm_lane,flow/eco_incremental.tcl,12_eco_timing,ECO_FROM=11_eco ECO_TO=12_eco_timing)
+
+LANE_FINAL_STAGE ?= 12_eco_timing
 TOP_FINAL_STAGE ?= 16_eco_check
 $(LANE)/final.def: $(LANE)/$(LANE_FINAL_STAGE).odb flow/write_def.tcl
 	$(call run_stage,drm_lane,flow/write_def.tcl,write_def,FINAL_STAGE=$(LANE_FINAL_STAGE))
@@ -169,7 +181,7 @@ $(TOP)/final.gds: $(LANE)/final.gds
 # LANE VIEWS
 # The top is built against an abstract and timing views of the routed lane, each corner written in a
 # session of its own. LANE_VIEW_STAGE=7_placed gives views of the placed lane for a trial of the top.
-LANE_VIEW_STAGE ?= 11_eco
+LANE_VIEW_STAGE ?= 12_eco_timing
 LANE_VIEW_DIR := $(LANE)/views_$(LANE_VIEW_STAGE)
 view_stage = $(call run_stage,drm_lane,flow/write_views.tcl,views_$(LANE_VIEW_STAGE)_$(1),CORNERS=$(1) VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_DIR=$(LANE_VIEW_DIR))
 

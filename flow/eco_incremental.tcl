@@ -86,7 +86,10 @@ if {$mode eq "func"} {
     limit_clock_fanout $name_prefix $clock_fanout_limit
     buffer_sram_inputs $name_prefix $eco_sram_buffer
     buffer_sram_outputs $name_prefix $eco_sram_buffer $eco_sram_output_reach
-    buffer_bare_inputs $name_prefix $eco_port_buffer
+    # The lane registers its inputs beside their pins and keeps a diode on each, so only the top buffers them.
+    if {[info exists eco_port_buffer]} {
+        buffer_bare_inputs $name_prefix $eco_port_buffer
+    }
     buffer_weak_drivers $name_prefix $eco_weak_buffer $eco_weak_slew $eco_weak_slack
     global_connect
 }
@@ -173,7 +176,7 @@ if {!$converged} {
     foreach name {scan_mode scan_en} value $test_values {
         set_case_analysis $value [get_ports $name]
     }
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
     unset_dont_use {sg13g2_dlygate*}
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
@@ -302,7 +305,10 @@ if {!$converged} {
     puts "$to: guides of [dict size $kept_guides] kept nets restored"
 
     # DETAILED ROUTE
-    set route_args [list -output_drc $build/reports/${to}_drc.rpt -or_seed 42 -verbose 1 -droute_end_iter $route_end_iteration]
+    set route_args [list -output_drc $build/reports/${to}_drc.rpt -or_seed 42 -verbose 1]
+    if {[info exists route_end_iteration]} {
+        lappend route_args -droute_end_iter $route_end_iteration
+    }
     detailed_route {*}$route_args
 
     # ANTENNAS

@@ -3,7 +3,7 @@ design = "designs/drm_lane.json"
 
 [vars]
 build = "build"
-stage = "11_eco"
+stage = "12_eco_timing"
 power_run = "test=mbist"
 power_from = "mbist_start_ns"
 power_to = "mbist_end_ns"

@@ -7,7 +7,7 @@ stage = "16_eco_check"
 power_run = "test=mbist"
 power_from = "mbist_start_ns"
 power_to = "mbist_end_ns"
-lane = "build/drm_lane/views_11_eco"
+lane = "build/drm_lane/views_12_eco_timing"
 lane_report = "$build/signoff/drm_lane/report.json"
 
 [files]

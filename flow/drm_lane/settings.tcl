@@ -67,3 +67,8 @@ set eco_input_diodes 1
 # Run 22's placer put the flop of a frame-buffer output 265 um from its pin, and sign-off read 71.51 fF on
 # that output (64 allowed), so the lane buffers far SRAM outputs as the top does.
 set eco_sram_output_reach 150.0
+# Run 22's lane ECO met setup by 0.17 ns on the wires it repaired on, and missed by 0.221 ns on one TTI
+# reader path once every wire was routed again, so an incremental round follows, as at the top.
+set eco_weak_buffer sg13g2_buf_8
+set eco_weak_slew 0.4
+set eco_weak_slack 0.3
