@@ -44,7 +44,7 @@ proc buffer_far_clock_pins {prefix master reach_limit {slew_limit 0.0}} {
 # session read a fraction of it, so repair alone left them (run 4). A rule for weak drivers alone was not
 # enough, since repair then split a long net and left a drive-1 buffer on one pin (1.37 ns, run 6). Every
 # SRAM input that a gate drives therefore gets a buffer of its own beside the pin, and the short net
-# behind it is kept out of the repair. A pin buffered so ahead of routing keeps its buffer.
+# behind it is kept out of the repair. A pin buffered so by an earlier stage or round keeps its buffer.
 proc buffer_sram_inputs {prefix master} {
     set block [ord::get_db_block]
     set count 0
@@ -64,7 +64,7 @@ proc buffer_sram_inputs {prefix master} {
                 }
             }
             if {$driver eq "" || [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} continue
-            if {[string match route_sram_buffer_* [[$driver getInst] getName]]} continue
+            if {[string match *_sram_buffer_* [[$driver getInst] getName]]} continue
             set name "${prefix}_sram_buffer_$count"
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
             set pin_box [$iterm getBBox]
