@@ -325,7 +325,8 @@ Races in one cycle are resolved as follows:
   waiting.
 * A store entry that a frame empties in the cycle in which a new TFCI of the
   user is stored holds the new TFCI, and ``tfci_replaced`` stays clear.
-* A TFCI resolved in the cycle in which the frame's time-out is found wins.
+* A TFCI resolved in the cycle in which the frame's time-out is applied
+  wins.
 
 A TFCI arriving for a user whose entry is still full replaces it and sets
 ``tfci_replaced``. A TFCI that comes after its frame was resolved goes to
@@ -335,14 +336,21 @@ the store like any other, where the next frame finds it stale.
 S comes two or three cycles after the frame's last beat is taken at
 ``sym_``. A frame of up to three beats can be taken whole into the beat
 buffer while its first beat waits for a free frame buffer, and its S then
-comes later by that wait. The time-outs of one lane's two queue entries are
-checked in every fourth cycle, so the frame is timed out within 3 cycles
-after the count runs out at S + ``TFCI_TIMEOUT``. A matching TFCI at
-``tfci_`` in cycle S + ``TFCI_TIMEOUT`` - 1 or earlier is bound, one in
-cycle S + ``TFCI_TIMEOUT`` + 3 or later finds the frame timed out, and one
-in the 3 cycles between can still be bound, depending on the phase of the
-check.
+comes later by that wait. The two queue entries of one lane are compared
+with ``TFCI_TIMEOUT`` in every fourth cycle, and a time-out found is applied
+in the next cycle. A frame that moves to the head of its queue in between
+takes its result along. The time-out is therefore applied in one of the
+cycles S + ``TFCI_TIMEOUT`` + 1 to S + ``TFCI_TIMEOUT`` + 4. A matching TFCI
+at ``tfci_`` in cycle S + ``TFCI_TIMEOUT`` or earlier is bound, one in cycle
+S + ``TFCI_TIMEOUT`` + 4 or later finds the frame timed out, and one in the
+3 cycles between can still be bound, depending on the phase of the check.
 These bounds hold for ``TFCI_TIMEOUT`` from 1 to 0xFFFFFC.
+
+The store reads the entry of the next frame's user in cycle S - 1 into a
+register and passes the write and the clear of that cycle around it, so
+the frame meets exactly the entry as it stands in cycle S. The time-out
+comparison and this read each take a cycle of their own to keep them off
+the paths into the queue entries and the store's clock gates.
 
 Drop rules
 ~~~~~~~~~~

@@ -123,6 +123,9 @@ module drm_frame_scheduler (
     logic [3:0][1:0]       queue_fill;
     logic [3:0]            queue_ready;    // head frame present with its TFCI resolved
     logic                  queue_pop;
+    logic [3:0]            pop_lane;
+    logic [3:0]            push_lane;
+    logic [3:0]            push_slot;      // tail slot takes the pushed frame
 
     // EMIT CONTEXTS
     logic [3:0]            emit_active;
@@ -403,18 +406,39 @@ module drm_frame_scheduler (
     end
 
     // TIME-OUT
-    // Both entries of one lane are checked each cycle, so a waiting frame is
-    // seen every fourth cycle wherever it sits in its queue.
+    // One lane a cycle is compared, and the result is applied to that lane
+    // in the next cycle. A push or pop in between moves the result with its
+    // frame, and a frame that lands in a slot gets none, so every waiting
+    // frame is still seen every fourth cycle.
     logic [1:0]  visit;
+    logic [1:0]  checked;
     logic [1:0]  expired;
+    logic [1:0]  overdue;          // entries of the checked lane, one cycle late
+    logic        visit_pop;
+    logic        visit_to_head;
+    logic        visit_to_tail;
 
     assign visit = now[1:0];
+    assign checked = visit - 2'd1;
 
     for (genvar e = 0; e < 2; e++) begin : g_expiry
         logic [23:0] waited;
 
         assign waited = now - {queue[visit][e].stamp_high, binding[visit][e].low};
         assign expired[e] = waited >= tfci_timeout;
+    end
+
+    assign visit_pop = pop_lane[visit];
+    assign visit_to_head = push_lane[visit] && !push_slot[visit];
+    assign visit_to_tail = push_lane[visit] && push_slot[visit];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overdue <= '0;
+        end else begin
+            overdue[0] <= !visit_to_head && (visit_pop ? expired[1] : expired[0]);
+            overdue[1] <= !visit_to_tail && !visit_pop && expired[1];
+        end
     end
 
     // QUEUED FRAMES
@@ -443,7 +467,7 @@ module drm_frame_scheduler (
                     resolved[l][e] = '{outcome: BOUND, low: tfci_value};
                 end else if (later) begin
                     resolved[l][e].outcome = LATE;
-                end else if ((visit == 2'(l)) && expired[e] && (binding[l][e].outcome == WAITING)) begin
+                end else if ((checked == 2'(l)) && overdue[e] && (binding[l][e].outcome == WAITING)) begin
                     resolved[l][e].outcome = TIMED_OUT;
                 end
             end
@@ -1114,10 +1138,6 @@ module drm_frame_scheduler (
     logic       sending;
 
     assign sending = (state == E_HEADER) || a_send || (state == E_SEND_B) || (state == E_SEND_C);
-
-    logic [3:0] pop_lane;
-    logic [3:0] push_lane;
-    logic [3:0] push_slot;
 
     for (genvar l = 0; l < 4; l++) begin : g_queue
         assign sent[l] = sending && (lane == 2'(l));

@@ -263,6 +263,7 @@ module drm_top (
     logic        frame_valid;
     logic [1:0]  frame_lane;
     logic [5:0]  frame_user;
+    logic [5:0]  next_frame_user;
     logic [7:0]  frame_cfn;
     logic [11:0] frame_length;
     logic        frame_too_long;
@@ -290,6 +291,7 @@ module drm_top (
         .frame_valid    (frame_valid),
         .frame_lane     (frame_lane),
         .frame_user     (frame_user),
+        .next_user      (next_frame_user),
         .frame_cfn      (frame_cfn),
         .frame_length   (frame_length),
         .frame_too_long (frame_too_long),
@@ -321,6 +323,7 @@ module drm_top (
         .port_cfn      (tfci_port_cfn),
         .port_value    (tfci_port_value),
         .keep          (tfci_keep),
+        .next_user     (next_frame_user),
         .lookup_user   (frame_user),
         .lookup_full   (tfci_stored_full),
         .lookup_cfn    (tfci_stored_cfn),
