@@ -86,6 +86,13 @@ set column_blockage [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $contr
     [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $lane_height]]
 $column_blockage setSoft
 
+# North of the spine the column runs beside lane 2 and carries nothing of its own. Left open, it took
+# 807 cells in run 22, most of them the TFCI store and its buffers, and global routing overflowed over
+# lane 2 on the store's entry clock nets (43,331 overflows, GRT-0116), so it is kept out of as well.
+set north_blockage [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $spine_top] \
+    [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $die_height]]
+$north_blockage setSoft
+
 # PINS
 source flow/$level/pins.tcl
 

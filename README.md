@@ -103,17 +103,25 @@ both levels in `runs/signoff.csv`, from run 21.
 ## RTL freeze
 
 The RTL was frozen at commit 54de168, the RTL of both levels' sign-off runs
-from run 6 to run 15. It has changed once since, at commit ae12579, for the
-failing bench case `uneven_segments`. The rate dematcher waited for the TTI
-reader's four-entry job queue, and the top's scheduler spent 17 cycles on
-each segment. The queue now has eight narrow entries, which hold only what
-the lane cannot look up again, and the scheduler reads a lane's next segment
-while it sends the current one (6 cycles a segment). The lane's scanned area
-rose from 555,373 to 560,927 um2 and the top's from 526,774 to 535,515 um2,
-so the outline stays as it was. A later RTL change needs a reason from a
-report, a review row or a failing test. The die is 4,264.32 x 2,128.14 um
-(9.075 mm2, aspect 2.004), with lanes of 2,087.04 x 922.32 um, and joins the
-limits as the outline.
+from run 6 to run 15. It has changed twice since, each time for failing
+bench cases, and both levels were laid out again after each change:
+
+* At ae12579 (runs 17 to 21), for `uneven_segments`: the TTI reader's job
+  queue has eight narrow entries, and the scheduler reads a lane's next
+  segment while it sends the current one.
+* At 2091044 (run 22), for three faults found at the ports (design review
+  rows R29 to R31). A region records the CFN that its open TTI expects
+  next, so a segment of another TTI never continues it (`lost_frames`).
+  Each queued frame resolves its TFCI as soon as frame and TFCI are both
+  present and keeps the outcome (`tfci_waiting`, `tfci_waiting_four`,
+  `tfci_behind`, `tfci_stale`, `tfci_timeout_final`). The scheduler decides
+  a lane's next frame while the lane still sends the one before it
+  (`alternating_splits`). The lane's scanned area rose from 560,927 to
+  568,581 um2, and the top's fell from 535,515 to 534,444 um2.
+
+A later RTL change needs a reason from a report, a review row or a failing
+test. The die is 4,264.32 x 2,128.14 um (9.075 mm2, aspect 2.004), with
+lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
 
 ## Open
 
