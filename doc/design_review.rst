@@ -324,7 +324,7 @@ open items.
        one, so a segment or mark of another TTI never continues it. The
        lane derives the index, the close flag and the region base from the
        frame's CFN, which its descriptor queue keeps from the header. The
-       lane grows by 7,655 um2 scanned.
+       lane's scanned area goes from 560,927 to 568,581 um2.
      - bench case ``lost_frames`` in the bench run ``tti``
    * - R30
      - Four users, one on each lane, each send frame A and then frame B
@@ -341,8 +341,9 @@ open items.
        and keeps the outcome (bound, late or timed out) until the engine
        takes the frame. A TFCI that binds a waiting frame is not stored. A
        time-out is checked for each lane every fourth cycle and is final.
-       The top shrinks by 7,879 um2 scanned, since the bound value reuses
-       the entry's time stamp.
+       The bound value reuses the entry's time stamp. The time-out compare
+       and the store lookup of a frame that enters its queue each end in a
+       register, since placement read about -0.5 ns on both without one.
      - bench cases ``tfci_waiting``, ``tfci_waiting_four``,
        ``tfci_behind``, ``tfci_stale`` and ``tfci_timeout_final`` in the
        bench run ``tfci_errors``
@@ -361,6 +362,7 @@ open items.
        frame's last segments still need move into one finishing register
        shared by the lanes, and a lane holds seven credits, so the next
        header follows the last C beat at once. The worst split takes 677
-       cycles. The top grows by 2,060 um2 scanned.
+       cycles. With R30 the top's scanned area goes from 535,515 to
+       534,444 um2.
      - bench case ``alternating_splits`` in the bench run ``workload``,
        whose ``frame_cycles`` is the worst over every split
