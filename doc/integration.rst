@@ -11,11 +11,12 @@ interface note (Rugbyra-DRM interface), and the function in the
 specification (Rugbyra-DRM specification).
 
 The measured figures below come from run 21, a ``make release`` from an
-empty build folder at commit ede4c20, finished by hand after a fault of the
-Makefile. Both levels give SIGNOFF PASS in all four modes at both corners, in recorded runs and on the
-release bars. The kit's antenna deck in its strict reading flags one lane
-gate (see Layout checks), so this hand-off is not a release. The tables and
-sentences that carry figures name their run.
+empty build folder at commit ede4c20, on the RTL of ae12579. Both levels
+gave SIGNOFF PASS there in all four modes at both corners. The RTL has
+changed since, at 2091044, for three faults at the ports. Run 22 signed
+off the lane on the new RTL, but the top is not yet signed off on it, so
+no hand-off of the current RTL exists and the figures below describe the
+earlier one. The tables and sentences that carry figures name their run.
 
 Outline and pins
 ----------------
@@ -483,7 +484,8 @@ The lane's abstract carries the gate and diffusion areas of every lane
 pin, taken from the routed lane, so the top's antenna repair and sign-off's
 antenna check see the lane gates that top nets reach. The top's global
 route also places a diode beside each lane input and beside each top gate
-that a lane output drives. ``make signoff`` runs the kit's antenna deck on
+that a lane output drives. Since run 22 each lane also has a diode of its
+own beside each input pin, placed after its last hold repair. ``make signoff`` runs the kit's antenna deck on
 the top's GDS, lanes included, as shipped and in a strict reading in which
 a diffusion protects a gate only once the layers built so far join it. The
 top's ECO rounds repair against 95% of each cumulative limit.

@@ -359,3 +359,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0 after each ECO route; sign-off DRC clean
      - 676,200
+   * - `run 22 <run22_port_faults.rst>`_
+     - drm_lane
+     - 2091044
+     - make signoff from an empty build folder at fdc5753, lane ECO redone twice (far SRAM outputs buffered, then the incremental round 12_eco_timing); recorded sign-off PASS (29 checks)
+     - +0.253
+     - 0.00
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 692,036
+   * - `run 22 <run22_port_faults.rst>`_
+     - drm_top
+     - 2091044
+     - global route stopped on GRT-0116 (43,331 overflows over lane 2, 807 cells in the west column); pass again with the column blocked north of the spine: @@
+     - -0.814 after the tree
+     - @@
+     - @@
+     - 43,331
+     - not routed
+     - @@

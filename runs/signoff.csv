@@ -1,29 +1,38 @@
 name,figure,value
-drm_lane,bench_frame_cycles,648
-drm_lane,bench_frame_cycles_split0,675
-drm_lane,bench_frame_cycles_split1,660
-drm_lane,bench_frame_cycles_split2,645
-drm_lane,bench_frame_cycles_split3,631
-drm_lane,bench_frame_cycles_split4,663
-drm_lane,bench_full_load_end_ns,147035
-drm_lane,bench_full_load_start_ns,113778
+drm_lane,bench_frame_cycles,677
+drm_lane,bench_frame_cycles_equal,646
+drm_lane,bench_frame_cycles_split0,671
+drm_lane,bench_frame_cycles_split1,674
+drm_lane,bench_frame_cycles_split10,649
+drm_lane,bench_frame_cycles_split11,645
+drm_lane,bench_frame_cycles_split12,646
+drm_lane,bench_frame_cycles_split2,643
+drm_lane,bench_frame_cycles_split3,633
+drm_lane,bench_frame_cycles_split4,660
+drm_lane,bench_frame_cycles_split5,677
+drm_lane,bench_frame_cycles_split6,641
+drm_lane,bench_frame_cycles_split7,671
+drm_lane,bench_frame_cycles_split8,670
+drm_lane,bench_frame_cycles_split9,657
+drm_lane,bench_full_load_end_ns,147018
+drm_lane,bench_full_load_start_ns,113761
 drm_lane,bench_mbist_cycles,5131
 drm_lane,bench_mbist_end_ns,61521
 drm_lane,bench_mbist_start_ns,13752
-drm_lane,bench_uneven_frame_cycles,675
-drm_lane,cell_area_um2,681420
+drm_lane,bench_uneven_frame_cycles,677
+drm_lane,cell_area_um2,692036
 drm_lane,core_area_um2,1.88378e+06
 drm_lane,die_area_um2,1.92492e+06
-drm_lane,excepted_endpoints,22556
+drm_lane,excepted_endpoints,22844
 drm_lane,exceptions,16
-drm_lane,hold_slack_ns,0.032418
+drm_lane,hold_slack_ns,0.063468
 drm_lane,max_delays_ns,48.51
 drm_lane,period_ns,8.51
-drm_lane,power_mw,50.3778
-drm_lane,setup_slack_ns,0.166627
-drm_lane,synth_cells,35805
-drm_lane,timed_endpoints,71476
-drm_lane,wire_length_um,2.16571e+06
+drm_lane,power_mw,50.6828
+drm_lane,setup_slack_ns,0.252926
+drm_lane,synth_cells,36265
+drm_lane,timed_endpoints,72350
+drm_lane,wire_length_um,2.15604e+06
 drm_top,bench_frame_cycles,648
 drm_top,bench_frame_cycles_split0,675
 drm_top,bench_frame_cycles_split1,660

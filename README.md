@@ -20,85 +20,82 @@ the notes for chip integration are
 
 ## Status
 
-Release 1.0 is not made, and no `v1.0` tag exists, because one project
-check fails: the kit's antenna deck in its strict reading flags one lane
-gate on the top's GDS (212.31 against 200, see Open), so `make signoff`
-fails at its antenna stage and the design is not signed off by the
-project's own rule.
+The RTL changed at commit 2091044 for three faults found at the ports
+(see RTL freeze), so the design is not signed off on its current RTL.
+Run 22 laid out both levels again (record: runs/run22_port_faults.rst):
 
-Run 21 is `make release` from an empty build folder at commit ede4c20,
-finished by hand after a fault of the Makefile (its worst-paths step
-started both sign-off runs again). The top's first release run failed
-only its record check, since the excepted endpoints had moved from run 19's
-23,472 to 23,468, so the release now follows a recorded run of the same
-build whose `runs/signoff.csv` is committed. Its figures are in this
-README, and `runs/signoff.csv` holds its recorded runs. Closed in run 21:
+* drm_lane gives SIGNOFF PASS in all four modes at both corners, in a
+  recorded run of its final stage `12_eco_timing` (setup +0.253 ns, hold
+  +0.063 ns, 29 checks), with its outline goal met and its utilization at
+  54.0%, the top of its band.
+* drm_top is not signed off. Its first pass at 2091044 stopped in global
+  routing with 43,331 overflows (GRT-0116), because placement put 807 cells,
+  most of them the TFCI store, in the west column beside lane 2. The
+  column north of the spine now has the soft placement blockage that its
+  south part has had since run 5 (commit b7eb565), and the top's second
+  pass with it had not reached sign-off when this was written.
+* The project's checks on the final data of both levels (flat timing,
+  clock across the hierarchy, scan shift through 20 chains, MBIST from the
+  TAP, the four-state run, chains, scan hand-off, antenna deck) were not
+  run on run 22, since they need the top.
 
-* SIGNOFF PASS at drm_lane and drm_top in all four modes at both corners,
-  in recorded runs and on the release bars (`signoff run --release`, the
-  top's at commit 23e563d), with both outline goals met.
-* Every other project check passes: flat timing, the clock across the
-  hierarchy, hold buffers, floorplan, chains, scan hand-off, scan shift
-  through all 20 chains, MBIST from the TAP, the four-state run, the worst
-  path excerpts and the kit's antenna deck as shipped.
-* The hand-off in `build/handoff` (views of both levels, SDC by mode, scan
-  and MBIST procedures, integration notes, MANIFEST at commit 23e563d)
-  was written and read back, and the read-back fails on planted views.
+Run 21 (RTL of ae12579) remains the last run in which both levels were
+signed off and the hand-off was written and read back. Its top figures are
+kept in the table below, marked as such.
 
-Open: the strict antenna marker, and with it release 1.0 and the tag. Run
-record: runs/run21_release.rst.
-
-Figures are from run 21 unless the row names another run.
+Lane figures are from run 22 and top and hierarchy figures from run 21,
+as each row says.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bench runs on RTL | 12 of 12 | 12 of 12 pass | sign-off of both levels |
-| frame period, 2,400 symbols, 8 segments | at most 680 cycles | 648 with equal segments; 631 to 675 over five uneven splits | bench run `workload`, with case `uneven_segments` |
-| MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist` |
+| bench runs on RTL | 12 of 12 | 12 of 12 pass (RTL of 2091044) | lane sign-off, run 22 |
+| frame period, 2,400 symbols, 8 segments | at most 680 cycles | 677, the worst over the equal split (646) and 13 uneven splits (633 to 677) | bench run `workload` (cases `workload`, `uneven_segments`, `alternating_splits`), run 22 |
+| MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist`, run 22 |
 | 8-cycle take-to-write bound | assertion holds | holds in every run | bench (review row R23) |
-| mutants caught, all modules (top / lane draw) | 85% | 90.0% / 86.7% | sign-off of both levels |
+| mutants caught, all modules (top / lane draw) | 85% | 90.0% / 86.7% | top: CI-level sign-off run at 5a50290; lane: sign-off, run 22 |
 | mutants caught, control logic (top / lane draw) | 70% | 85% / 100% | same |
-| coverage, lines / branches, top | 90% / 90% | 99.93% / 99.83% | same |
-| coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | same |
-| SRAMs | 18 | 18 (4 in each lane, 2 in the spine) | sign-off's macro check of both levels |
-| placed cells, lane / top | about 17,000 / about 12,000 | 37,123 / 36,804, over the estimate | sign-off's placement figures |
-| placed cells, whole hierarchy | about 80,000 | 185,296 (36,804 + 4 x 37,123), over the estimate | same |
-| synthesized logic cells over the hierarchy (sign-off's `all_levels_cells`) | | 140,550 (26,194 + 4 x 28,589) | top sign-off |
-| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (30 checks on the release bars, 29 in the recorded run) | lane sign-off |
-| lane die area | at most 1,925,000 um2 | 1,924,919 um2 (2,087.04 x 922.32 um) | lane sign-off, goal `die_area_um2` |
-| lane setup / hold | 0 / 0 | +0.167 / +0.032 ns | same |
-| lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.962 ns / 0.452 ns | same |
-| lane power, MBIST / full-load window | | 50.38 mW / 45.12 mW | lane sign-off and its workload run |
-| lane IR drop at the MBIST load | 0.5% of the 2% | 0.041% | lane sign-off |
-| lane utilization | 52% within 2 points | 53.1% | `check_floorplan.py --final` |
-| lane hold buffers | under 10% of cell area | 1.43% (597 cells) | `scripts/hold_buffers.py` |
-| top sign-off, four modes, both corners | SIGNOFF PASS | PASS (31 checks on the release bars, 30 in the recorded run) | top sign-off |
-| top die area | at most 9,076,000 um2 | 9,075,070 um2 (4,264.32 x 2,128.14 um) | top sign-off, goal `die_area_um2` |
-| top setup / hold | 0 / 0 | +0.253 / +0.051 ns (hold at the fast corner, every mode) | same |
-| top clocks (slew, port skew), lane abstract | clean | pass | same |
-| top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same |
-| top routing, antennas | clean | pass; check_antennas now sees the lane gates through the lane's abstract | same |
-| kit antenna deck on the top's GDS, lanes included, as shipped and strict | no marker | as shipped: 0 markers; strict: **fails**, 8 markers on one lane gate (lane 1, `in_data[41]`, 212.31 against 200) | `make antenna-deck` |
-| top DRC (lanes as black boxes, signed off at their level) | clean | clean (590 rules: on a release run of over 10,000 cells sign-off leaves out the kit's extra rules) | same |
-| top LVS | clean | pass | same |
-| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.69% | same |
-| top power, MBIST load | | 232.4 mW (4 x 50.4 mW lanes) | same |
-| top power, full-load window | lighter than MBIST | 38.3 mW of the top's own; with the lanes' 4 x 45.1 mW, 218.7 mW by hand | `make power-workload-top` |
-| top utilization | 54% within 2 points | 54.9% | `check_floorplan.py --final` |
-| top hold buffers | under 10% of cell area | 0.57% (230 cells) | `scripts/hold_buffers.py` |
-| die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004) | `check_floorplan.py --final` |
-| channel between lane columns | at most 30 um | 29.76 um | same |
-| scan chains within 10% of the longest | 10% | 1,371 (top) to 1,409 (lane), 2.7% | `scripts/chain_check.py` |
-| scan shift through all 20 chains | every chain | pass, 1,665 shift cycles | `scripts/scan_shift_sim.py` |
-| MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; faults planted on port A and port B of lane 0's frame buffer 0 reported | `scripts/mbist_sim.py` |
-| four-state simulation after reset | no unknown control output | pass (415 cycles from mid-reset) | `scripts/four_state_sim.py` |
-| flat timing of the hierarchy, both corners, four modes | 0 / 0 | pass: setup +0.167 ns, hold +0.036 ns | `scripts/flat_timing.py` |
-| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.876 ns / 0.548 ns | `scripts/clock_hierarchy.py` |
-| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 256 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py` |
-| hand-off views read back | every view read by its tool | pass (GDS, LEF, Liberty at three corners in two modes, netlists with the SDC of each mode) | `scripts/handoff_readback.py` |
+| coverage, lines / branches, top | 90% / 90% | 99.93% / 99.75% | CI-level sign-off run at 5a50290 |
+| coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | lane sign-off, run 22 |
+| SRAMs | 18 | 18 (4 in each lane, 2 in the spine) | sign-off's macro check of both levels, runs 21 and 22 |
+| placed cells, lane / top | about 17,000 / about 12,000 | 37,790 (run 22) / 36,804 (run 21), over the estimate | sign-off's placement figures |
+| placed cells, whole hierarchy | about 80,000 | 185,296 in run 21 (36,804 + 4 x 37,123), over the estimate | same |
+| synthesized logic cells over the hierarchy (sign-off's `all_levels_cells`) | | 140,550 in run 21 (26,194 + 4 x 28,589); the lane has 29,009 in run 22 | top sign-off, lane sign-off |
+| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (29 checks, recorded run) | lane sign-off, run 22 |
+| lane die area | at most 1,925,000 um2 | 1,924,919 um2 (2,087.04 x 922.32 um) | lane sign-off, goal `die_area_um2`, run 22 |
+| lane setup / hold | 0 / 0 | +0.253 / +0.063 ns | same |
+| lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.958 ns / 0.503 ns | same |
+| lane power, MBIST load | | 50.68 mW | lane sign-off, run 22 |
+| lane IR drop at the MBIST load | 0.5% of the 2% | 0.045% | lane sign-off, run 22 |
+| lane utilization | 52% within 2 points | 54.0%, at the top of the band | `check_floorplan.py --final`, run 22 |
+| lane hold buffers | under 10% of cell area | 1.31% (553 cells) | `scripts/hold_buffers.py`, run 22 |
+| top sign-off, four modes, both corners | SIGNOFF PASS | PASS (31 checks on the release bars, 30 in the recorded run) | top sign-off, run 21 |
+| top die area | at most 9,076,000 um2 | 9,075,070 um2 (4,264.32 x 2,128.14 um) | top sign-off, goal `die_area_um2`, run 21 |
+| top setup / hold | 0 / 0 | +0.253 / +0.051 ns (hold at the fast corner, every mode) | same, run 21 |
+| top clocks (slew, port skew), lane abstract | clean | pass | same, run 21 |
+| top electrical | clean | pass (slew, capacitance and fanout in every mode at every corner) | same, run 21 |
+| top routing, antennas | clean | pass; check_antennas now sees the lane gates through the lane's abstract | same, run 21 |
+| kit antenna deck on the top's GDS, lanes included, as shipped and strict | no marker | as shipped: 0 markers; strict: **fails**, 8 markers on one lane gate (lane 1, `in_data[41]`, 212.31 against 200) | `make antenna-deck`, run 21 |
+| top DRC (lanes as black boxes, signed off at their level) | clean | clean (590 rules: on a release run of over 10,000 cells sign-off leaves out the kit's extra rules) | same, run 21 |
+| top LVS | clean | pass | same, run 21 |
+| top IR drop from the five north taps per rail | 1.1% of the 2% | 0.69% | same, run 21 |
+| top power, MBIST load | | 232.4 mW (4 x 50.4 mW lanes) | same, run 21 |
+| top power, full-load window | lighter than MBIST | 38.3 mW of the top's own; with the lanes' 4 x 45.1 mW, 218.7 mW by hand | `make power-workload-top`, run 21 |
+| top utilization | 54% within 2 points | 54.9% | `check_floorplan.py --final`, run 21 |
+| top hold buffers | under 10% of cell area | 0.57% (230 cells) | `scripts/hold_buffers.py`, run 21 |
+| die outline | 2:1 | 4,264.32 x 2,128.14 um (2.004) | `check_floorplan.py --final`, run 21 |
+| channel between lane columns | at most 30 um | 29.76 um | same, run 21 |
+| scan chains within 10% of the longest | 10% | 1,371 (top) to 1,409 (lane), 2.7% | `scripts/chain_check.py`, run 21 |
+| scan shift through all 20 chains | every chain | pass, 1,665 shift cycles | `scripts/scan_shift_sim.py`, run 21 |
+| MBIST from the TAP on netlists | 18 pass within 8,000 cycles, planted faults reported | 18 pass in 5,131 cycles; faults planted on port A and port B of lane 0's frame buffer 0 reported | `scripts/mbist_sim.py`, run 21 |
+| four-state simulation after reset | no unknown control output | pass (415 cycles from mid-reset) | `scripts/four_state_sim.py`, run 21 |
+| flat timing of the hierarchy, both corners, four modes | 0 / 0 | pass: setup +0.167 ns, hold +0.036 ns | `scripts/flat_timing.py`, run 21 |
+| clock insertion / skew across the hierarchy, every sink | 5.1 ns / 0.7 ns | 4.876 ns / 0.548 ns | `scripts/clock_hierarchy.py`, run 21 |
+| chains, lockup latches, scan hand-off on the final netlists | as required | pass, 256 lockup latches; the ring station's 51 registers under the shift hold exception are scan cells on `scan_en` | `scripts/chain_check.py`, `scripts/scan_handoff.py`, run 21 |
+| hand-off views read back | every view read by its tool | pass (GDS, LEF, Liberty at three corners in two modes, netlists with the SDC of each mode) | `scripts/handoff_readback.py`, run 21 |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
-both levels in `runs/signoff.csv`, from run 21.
+both levels in `runs/signoff.csv`: the lane's from run 22's recorded run,
+the top's from run 21's.
 
 ## RTL freeze
 
@@ -125,18 +122,26 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
 
 ## Open
 
-* The kit's antenna deck in the strict reading flags one lane gate on run
-  21's GDS: the hold buffer `hold15014` at lane 1's pin `in_data[41]`, with
-  a cumulative ratio of 212.31 against 200 from Metal4 up. The deck as
-  shipped finds nothing, and so do check_antennas and sign-off's antenna
-  check. `make antenna-deck` fails on it, so `make signoff` fails, and the
-  release is not made. check_antennas passes the net (bit 41 of the
-  symbol bus, shared by the four lanes) because it carries the diodes that
-  the top puts beside the lane inputs, while the strict reading counts a
-  diode only once the layers built so far join it to the gate, and at
-  Metal4 lane 1's gate is not yet joined to one. The ECO's 95% margin
-  therefore cannot reach it. Run 19's GDS had one other marker (a top
-  buffer at 200.29), which that margin cleared.
+* drm_top is not signed off on the RTL of 2091044, and the project's checks
+  that read both levels' final data were not run on it (see Status). Its
+  placement put 0.79 ns of setup miss on a new path of the symbol input's
+  `next_user` register and the TFCI store's reset recovery before the
+  clock tree repair; whether the route stage and the ECO rounds close them
+  is not known yet.
+* The kit's antenna deck in the strict reading flagged one lane gate on
+  run 21's GDS: the hold buffer `hold15014` at lane 1's pin `in_data[41]`,
+  212.31 against 200 from Metal4 up, because the top's diode beside that
+  pin joined the net only through Metal5. Since run 22 each lane input has
+  a diode of its own inside the lane, placed beside its pin after the
+  lane's last hold repair (128 diodes), so that the lane's own wires join
+  it to the gate. The deck has not yet run on a GDS with them.
+* The lane's utilization is 54.0%, at the top of its 50 to 54% band, after
+  the region state, the input diodes and the SRAM output buffers.
+* `doc/unit_sizes.rst` describes the RTL of ae12579. On the current RTL
+  `make unit-table` stops on its own check, since the top's hierarchical
+  synthesis has 28,066 cells by unit against 25,986 flat (8%, 5% allowed):
+  kept unit boundaries stop logic of the TFCI store and the scheduler from
+  merging.
 * The top registers lane 1's `out_valid` only after merger logic, not next
   to the lane's pins as the plan has it (worst path across the lane port,
   +0.581 ns). Found by reading run 21's paths. The RTL is unchanged.
@@ -178,27 +183,29 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
   timing of run 17's top misses hold in shift by up to 0.165 ns on 44
   endpoints at the fast corner (`access_wdata` to `reg_wdata`), so it
   stays.
-* Mutant survivors without a test, in the draw of runs 17 to 21 (RTL of
-  ae12579): the top's 5, 25, 26, 91, 95 and 99 and the lane's 8, 16, 26 and
-  27. In CI's run of 976a558 the check proved the top's 26 equivalent. In
-  runs 17 and 18 it proves two other mutants equivalent and counts 26 as a
-  survivor, which was not traced. The top's 99 is the `if (start)` mutant that the draw of the
-  frozen RTL numbered 100, and its 97 survived only that draw. Each survivor
-  was worked through against the RTL, and none changes what the ports show
-  under stimulus that the specification allows, so none has a bench case.
-  The reasons in the table below are readings of the RTL. No proof was run
-  of our own. Both levels' draws pass without them.
+* Mutant survivors without a test, in the draw of the RTL of 2091044 (the
+  top's from a CI-level sign-off run, the lane's from run 22): the top's
+  24, 25, 26, 90, 93 and 97 and the lane's 9, 16, 26 and 27. The top's 24
+  appeared with this RTL. The check proved it equivalent in one CI run and
+  counted it as a survivor in another. A scratch miter of the original and
+  the mutated channel demultiplexer, proved by induction in Yosys's SAT
+  solver, showed that bit 0 of the quotient always ends with the last
+  division step's value before anything reads it. The miter is not kept in
+  the repository. Each other survivor was worked through against the RTL,
+  and none changes what the ports show under stimulus that the
+  specification allows, so none has a bench case. Those reasons are
+  readings of the RTL, and no proof of our own was run for them. Both
+  levels' draws pass without them.
 
 | draw | mutant | change | why the ports do not show it |
 |---|---|---|---|
-| top | 5 | `u_scheduler.held_tfci` is not reset | It is copied to `tfci` together with `held_valid` to `tfci_held`, and `tfci` decides a frame only while `tfci_held` is set or after D_TFCI has loaded it from the TFCI store. A frame that D_TFCI drops never uses it. `held_valid` is reset, and it is set only where `held_tfci` is written. |
+| top | 24 | write enable of bit 0 of the channel demultiplexer's `next_quotient1` stuck at 1 | Bit 0 then takes every division step's trial result instead of the last step's only. The last step always writes it, `divided` then blocks further writes, and the dematcher loads the quotient only once `divided` is set. |
 | top | 25 | `descriptor_release` is not reset | It goes on loading the lanes' `desc_release` pins while the core is in reset. Each lane holds those pins at 0 through its own reset synchronizer, which releases on the same `clk` edge as the core's, so the register is 0 when the scheduler's credit counters leave reset. |
 | top | 26 | stage 1 of the ring station's reset synchronizer stuck at 1 | The station logic leaves reset one `ring_clk` edge early. Its two input stages take `ring_rst_n` directly and are empty at the release, so that extra edge always finds the second stage empty. The core-up and acknowledge synchronizers, which also settle one cycle early, are read only once a request's eighth byte has arrived, well after both have settled. |
-| top | 91 | lane 3's `divided` stuck at 0 where the flag holds | A divided segment that waits at the head of the segment queue loses the flag and divides again, with the same result, for four cycles. Only its load into the dematcher is delayed, by at most four cycles a segment, which moves timing and not values. |
-| top | 95 | match of `READ_SETUP_3` inverted in the logic of the deinterleaver's `channel` | `channel` is then cleared in READ_IDLE, READ_SETUP_1 and READ_SETUP_2 and held in READ_SETUP_3, where the design clears it. It is read only in READ_COLUMNS, which it enters at 0 either way. |
-| top | 97 (frozen RTL's draw) | `stream` stuck at 1 in `if (!stream)` of the calculator, in the logic of `eplus2` | The parity-2 e_plus takes the first stream's value. A turbo-punctured segment overwrites it in its second pass, and the lane reads the parity-2 accumulator only in mode 3, so for every other segment the field is not used. |
-| top | 99 (100 before ae12579) | match of `if (start)` stuck at 1 in the logic of the calculator's `column` | The scheduler issues `start` only while the calculator is idle, so `start` only comes in IDLE and `column` loads at the same times. |
-| lane | 8 | clock of the deinterleaver's half-1 gate inverted | Half 1 shifts on the falling edge instead of the next rising edge, with the same data, which comes from rising-edge flops. A half is read only once it is full, after its last shift in both cases. Only the timing of a real gate would differ. |
+| top | 90 | lane 3's `divided` stuck at 0 where the flag holds | A divided segment that waits at the head of the segment queue loses the flag and divides again, with the same result, for four cycles. Only its load into the dematcher is delayed, by at most four cycles a segment, which moves timing and not values. |
+| top | 93 | match of `READ_SETUP_3` inverted in the logic of the deinterleaver's `channel` | `channel` is then cleared in READ_IDLE, READ_SETUP_1 and READ_SETUP_2 and held in READ_SETUP_3, where the design clears it. It is read only in READ_COLUMNS, which it enters at 0 either way. |
+| top | 97 | match of `if (start)` stuck at 1 in the logic of the calculator's `column` | The scheduler issues `start` only while the calculator is idle, so `start` only comes in IDLE and `column` loads at the same times. |
+| lane | 9 | clock of the deinterleaver's half-1 gate inverted | Half 1 shifts on the falling edge instead of the next rising edge, with the same data, which comes from rising-edge flops. A half is read only once it is full, after its last shift in both cases. Only the timing of a real gate would differ. |
 | lane | 16 | `take_active && remaining_done` stuck at 1 in `segment_end` | This differs only when a segment's last position is placed before its received symbols are used up, or during the drain that follows. The scheduler takes N and dN from one TFCS row, and the pattern of TS 25.212 section 4.2.7.5 takes exactly N + dN symbols, so only a descriptor that the top never sends reaches that state. |
 | lane | 26 | bit 2 of `place_count` inverted in `place_count == 3` for pattern entries 5 to 7 | After a three-position place these entries keep their contents instead of clearing. The generator pushes only at an occupancy of 4 or less, so at most five entries are occupied after such a place, and an entry beyond the occupancy is written by a push before the window reads it. |
 | lane | 27 | `rd_valid` stuck at 1 in `rd_valid && tag_last` | `tag_last` and `rd_valid` are both the reader's grant delayed by two flops under the lane's reset, `tag_last` only for a block's last column, so `tag_last` is never set without `rd_valid`. |
