@@ -52,9 +52,9 @@ as each row says.
 | frame period, 2,400 symbols, 8 segments | at most 680 cycles | 677, the worst over the equal split (646) and 13 uneven splits (633 to 677) | bench run `workload` (cases `workload`, `uneven_segments`, `alternating_splits`), run 22 |
 | MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist`, run 22 |
 | 8-cycle take-to-write bound | assertion holds | holds in every run | bench (review row R23) |
-| mutants caught, all modules (top / lane draw) | 85% | 90.0% / 86.7% | top: CI-level sign-off run at 5a50290; lane: sign-off, run 22 |
+| mutants caught, all modules (top / lane draw) | 85% | 96.7% / 86.7% | top: CI-level sign-off run at 15092b7; lane: sign-off, run 22 |
 | mutants caught, control logic (top / lane draw) | 70% | 85% / 100% | same |
-| coverage, lines / branches, top | 90% / 90% | 99.93% / 99.75% | CI-level sign-off run at 5a50290 |
+| coverage, lines / branches, top | 90% / 90% | 99.93% / 99.75% | CI-level sign-off run at 15092b7 |
 | coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | lane sign-off, run 22 |
 | SRAMs | 18 | 18 (4 in each lane, 2 in the spine) | sign-off's macro check of both levels, runs 21 and 22 |
 | placed cells, lane / top | about 17,000 / about 12,000 | 37,790 (run 22) / 36,804 (run 21), over the estimate | sign-off's placement figures |
@@ -183,19 +183,20 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
   timing of run 17's top misses hold in shift by up to 0.165 ns on 44
   endpoints at the fast corner (`access_wdata` to `reg_wdata`), so it
   stays.
-* Mutant survivors without a test, in the draw of the RTL of 2091044 (the
-  top's from a CI-level sign-off run, the lane's from run 22): the top's
-  24, 25, 26, 90, 93 and 97 and the lane's 9, 16, 26 and 27. The top's 24
-  appeared with this RTL. The check proved it equivalent in one CI run and
-  counted it as a survivor in another. A scratch miter of the original and
-  the mutated channel demultiplexer, proved by induction in Yosys's SAT
-  solver, showed that bit 0 of the quotient always ends with the last
-  division step's value before anything reads it. The miter is not kept in
-  the repository. Each other survivor was worked through against the RTL,
-  and none changes what the ports show under stimulus that the
-  specification allows, so none has a bench case. Those reasons are
-  readings of the RTL, and no proof of our own was run for them. Both
-  levels' draws pass without them.
+* Mutant survivors without a test, in the draw of the RTL of 2091044: the
+  top's 25, 90, 93 and 97 (a CI-level sign-off run at 15092b7, 96.7% of
+  all and 85% of control mutants caught) and the lane's 9, 16, 26 and 27
+  (run 22). The check proves the top's 24 and 26 equivalent in that run,
+  while an earlier run at 5a50290 counted both as survivors (the reason was
+  not traced). For 24, a
+  scratch miter of the original and the mutated channel demultiplexer,
+  proved by induction in Yosys's SAT solver, shows that bit 0 of the
+  quotient always ends with the last division step's value before anything
+  reads it; the miter is not kept in the repository. Each other survivor
+  was worked through against the RTL, and none changes what the ports show
+  under stimulus that the specification allows, so none has a bench case.
+  Those reasons are readings of the RTL, and no proof of our own was run
+  for them. Both levels' draws pass without them.
 
 | draw | mutant | change | why the ports do not show it |
 |---|---|---|---|
