@@ -144,6 +144,9 @@ The lane's recorded sign-off of ``12_eco_timing`` gives SIGNOFF PASS with
    * - power at the MBIST load, IR drop
      - 50.38 mW, 0.041%
      - 50.68 mW, 0.045%
+   * - power over the workload's full-load window
+     - 45.12 mW
+     - 45.39 mW
    * - hold buffers
      - 1.43% of cell area (597)
      - 1.31% (553)

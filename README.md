@@ -64,7 +64,7 @@ as each row says.
 | lane die area | at most 1,925,000 um2 | 1,924,919 um2 (2,087.04 x 922.32 um) | lane sign-off, goal `die_area_um2`, run 22 |
 | lane setup / hold | 0 / 0 | +0.253 / +0.063 ns | same |
 | lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.958 ns / 0.503 ns | same |
-| lane power, MBIST load | | 50.68 mW | lane sign-off, run 22 |
+| lane power, MBIST / full-load window | | 50.68 mW / 45.39 mW | lane sign-off and its workload run, run 22 |
 | lane IR drop at the MBIST load | 0.5% of the 2% | 0.045% | lane sign-off, run 22 |
 | lane utilization | 52% within 2 points | 54.0%, at the top of the band | `check_floorplan.py --final`, run 22 |
 | lane hold buffers | under 10% of cell area | 1.31% (553 cells) | `scripts/hold_buffers.py`, run 22 |
