@@ -47,8 +47,19 @@ changes, in the same build folder:
        binding cut by one register stage (placement of fdc5753's top had
        read -0.52 ns on the time-out check and -0.61 ns on the store's
        clock-gate enables after its clock tree repair)
-   * - @@
+   * - 06:52
      - 2091044
+     - the top's global route stops on GRT-0116 (43,331 overflows over
+       lane 2)
+   * - 06:53
+     - b7eb565
+     - the top starts again from its floorplan with the west column
+       blocked north of the spine
+   * - 07:05
+     - b7eb565
+     - the top's global route has no overflow, with setup at -1.25 ns
+   * - @@
+     - b7eb565
      - @@
 
 The lane's stages up to its routed database (``10_route``) were built
@@ -165,7 +176,50 @@ rise, the region state accounts for about 7,700 um2 of scanned area, the
 128 input diodes for 700 um2 and the eight SRAM output buffers for a few
 hundred.
 
-@@TOP@@
+Top result
+----------
+
+The top's second pass at b7eb565 (RTL of 2091044) placed no cell in the
+west column north of the spine and routed globally without overflow
+(26.7% of the resources used, against 36.4% in the first pass). Its setup
+did not close ahead of detailed routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - worst setup, flow's estimate
+     - worst endpoint
+   * - placed (after repair)
+     - -0.61 ns
+     -
+   * - clock tree (after repair)
+     - -0.666 ns
+     - ``u_symbol_input.next_user[0]``
+   * - global route, first repair round
+     - -0.211 ns
+     - ``u_scheduler.overdue[0]``
+   * - global route, after legalization and the second round
+     - -1.234 ns (TNS -3.05 ns)
+     - ``u_symbol_input.next_user[0]``
+
+The register ``next_user``, which came in with the store lookup's register
+stage, is loaded through the beat buffer's pop decision and its read
+pointer, so it inherits the whole input path and adds the buffer's
+multiplexer to it. The new time-out register ``overdue`` still reads its
+24-bit subtraction and compare in one cycle. Run 21's top, on the RTL of
+ae12579, was routed at +0.244 ns before its ECO. Both paths need a shorter
+form in the RTL (``next_user`` from registered state alone, the time-out
+compare split over the four cycles that a lane has between visits),
+which is the next work; placement will show whether they close.
+
+@@ROUTE@@
+
+.. figure:: images/run22_drm_top_gr.png
+
+   Run 22's top at global route: the west column north of the spine is
+   free of cells, the TFCI store sits at the west end of the spine.
 
 Not run
 -------

@@ -32,8 +32,10 @@ Run 22 laid out both levels again (record: runs/run22_port_faults.rst):
   routing with 43,331 overflows (GRT-0116), because placement put 807 cells,
   most of them the TFCI store, in the west column beside lane 2. The
   column north of the spine now has the soft placement blockage that its
-  south part has had since run 5 (commit b7eb565), and the top's second
-  pass with it had not reached sign-off when this was written.
+  south part has had since run 5 (commit b7eb565). With it the top routes
+  globally without overflow, but the flow reads -1.25 ns of setup there,
+  on two registers that the TFCI binding added (the symbol input's
+  `next_user` and the scheduler's `overdue`).
 * The project's checks on the final data of both levels (flat timing,
   clock across the hierarchy, scan shift through 20 chains, MBIST from the
   TAP, the four-state run, chains, scan hand-off, antenna deck) were not
@@ -123,11 +125,14 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
 ## Open
 
 * drm_top is not signed off on the RTL of 2091044, and the project's checks
-  that read both levels' final data were not run on it (see Status). Its
-  placement put 0.79 ns of setup miss on a new path of the symbol input's
-  `next_user` register and the TFCI store's reset recovery before the
-  clock tree repair; whether the route stage and the ECO rounds close them
-  is not known yet.
+  that read both levels' final data were not run on it (see Status). At
+  global route the flow reads -1.25 ns of setup at the symbol input's
+  `next_user`, which is loaded through the beat buffer's pop decision and
+  read pointer, and -0.21 ns at the scheduler's `overdue`, which still
+  holds a 24-bit subtraction and compare in one cycle. Both need a shorter
+  form in the RTL: `next_user` from registered state alone, and the
+  time-out compare spread over the four cycles between a lane's visits.
+  Found in run 22; the RTL is unchanged since.
 * The kit's antenna deck in the strict reading flagged one lane gate on
   run 21's GDS: the hold buffer `hold15014` at lane 1's pin `in_data[41]`,
   212.31 against 200 from Metal4 up, because the top's diode beside that
