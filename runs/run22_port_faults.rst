@@ -58,9 +58,11 @@ changes, in the same build folder:
    * - 07:05
      - b7eb565
      - the top's global route has no overflow, with setup at -1.25 ns
-   * - @@
+   * - 07:05
      - b7eb565
-     - @@
+     - detailed routing starts; it was still in its later passes (129
+       violations) when this record was written, and the top's ECO rounds,
+       GDS and sign-off did not run
 
 The lane's stages up to its routed database (``10_route``) were built
 once, at fdc5753. The later commits change only the lane's ECO scripts,
@@ -69,8 +71,11 @@ were kept: the modification times of ``flow/drm_lane/settings.tcl`` and
 ``flow/pin_buffers.tcl`` were set back in the clone, and the three early
 stages that make had already started again (floorplan, scan and power)
 were given back their earlier order. Their inputs are the same in
-content, and the flow is deterministic at the pinned thread count. No run
-from an empty folder at the final commit was made.
+content, and the flow is deterministic at the pinned thread count. The
+lane's full ECO (``11_eco``) ran at d7adb48. The change of ab45063 to the
+SRAM input buffering acts only on a pin that an earlier stage or round has
+buffered, and no stage before ``11_eco`` buffers one, so it was kept too.
+No run from an empty folder at the final commit was made.
 
 Faults found and fixed
 ----------------------
@@ -213,8 +218,6 @@ ae12579, was routed at +0.244 ns before its ECO. Both paths need a shorter
 form in the RTL (``next_user`` from registered state alone, the time-out
 compare split over the four cycles that a lane has between visits),
 which is the next work; placement will show whether they close.
-
-@@ROUTE@@
 
 .. figure:: images/run22_drm_top_gr.png
 
