@@ -286,7 +286,7 @@ queue, so the header reaches the deinterleaver about when the dematcher
 starts the older frame's last segment, and the read of the new frame's
 first block (about 37 cycles) is what remains between frames. A 2,400-symbol
 frame of eight unpunctured segments then clears in at most 677 cycles over
-the splits we measured (2,393 + 7 x 1, the worst, took 722 before).
+the splits we measured.
 
 TFCI store
 ~~~~~~~~~~
@@ -562,10 +562,8 @@ job has been taken, no later than three cycles after the cycle in which
 that beat is on the lane's pins. The merger reads a lane's pins again only
 after that, and it moves to the next lane when it sends a block's last
 credit. A lane is therefore started again no earlier than 10 cycles after
-the merger sent the last credit of its previous block, so on ``dec_`` a
-lane's next block begins at least 11 cycles after the last beat of its
-previous one. Blocks of other lanes fill these cycles where they are ready.
-Even when the next lane's block is ready, a block of n beats can be
+the merger sent the last credit of its previous block. Blocks of other
+lanes fill these cycles where they are ready. Even when the next lane's block is ready, a block of n beats can be
 followed by up to 10 - n idle cycles, for example when two lanes with short
 blocks take turns.
 

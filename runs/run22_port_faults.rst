@@ -176,6 +176,11 @@ The lane's recorded sign-off of ``12_eco_timing`` gives SIGNOFF PASS with
      - 675 (five uneven splits)
      - 677 (equal split and 13 uneven ones)
 
+Before this run's scheduler change, two users alternating frames of the
+split 2,393 + 7 x 1 on one lane took 722 cycles a frame, the worst of the
+ten splits then driven at the ports. The bench now plays that split among
+the 13 uneven ones.
+
 The utilization sits at the top of the lane's 50 to 54% band. Of the
 rise, the region state accounts for about 7,700 um2 of scanned area, the
 128 input diodes for 700 um2 and the eight SRAM output buffers for a few
