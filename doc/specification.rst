@@ -292,37 +292,48 @@ TFCI store
 ~~~~~~~~~~
 
 The store keeps the latest TFCI of each user with its CFN, for a frame that
-comes after its TFCI. The scheduler resolves the TFCI of every frame in its
-lane queues (two frames a lane) as soon as the frame and the TFCI are both
-present. It does not wait for the shared engine, for credits or for a
-region, so the next frame's TFCI can never replace the TFCI of a frame that
-is still waiting. Against a frame of CFN c, a TFCI of CFN s is:
+comes after its TFCI. Every frame takes its TFCI as soon as the frame is
+whole and the TFCI is present, wherever the frame waits: in the symbol
+input's beat buffer, in its lane queue (two frames a lane) or for a region.
+Nothing waits for the shared engine, for credits or for a region, so the
+next frame's TFCI can never replace the TFCI of a frame that is still
+waiting. Against a frame of CFN c, a TFCI of CFN s is:
 
 * the frame's own when s = c, and it is bound to the frame;
 * later when s - c mod 256 is in 1 to 127, and the frame becomes late;
 * stale when c - s mod 256 is in 1 to 128, and it is discarded while the
   frame keeps waiting.
 
-The outcome (bound, late or timed out) is kept with the frame in its queue
-entry and is final. The engine takes up a lane's oldest frame only once its
-outcome is known, and a frame that waits for a reserved region keeps it.
+The outcome (bound, late or timed out) is kept with the frame and is
+final. The engine takes up a lane's oldest frame only once its outcome is
+known, and a frame that waits for a reserved region keeps it.
 
+A frame is whole in cycle t when the beat that ends it is taken at
+``sym_``. That is its ``sym_last`` beat, or the next frame's first beat.
 We resolve in two places:
 
-* A frame enters the queue in cycle S, the cycle after its last beat leaves
-  the symbol input's beat buffer. In that cycle it meets its user's store
-  entry. A matching entry is bound and emptied, a later one makes the frame
-  late and stays stored, and a stale one is emptied.
+* The frame meets its user's store entry in cycle W = t + 2. A matching
+  entry is bound and emptied, a later one makes the frame late and stays
+  stored, and a stale one is emptied. Frames meet their entries one a
+  cycle in the order they became whole, so where one beat ends two frames
+  the second meets its entry in the next cycle. A frame of a user without
+  an enabled lane meets no entry.
 * A TFCI is taken at ``tfci_`` and resolved in the next cycle. Every
-  waiting frame of its user in the queues is resolved by it, each on its
-  own. The TFCI is stored only if it neither was bound nor was stale for
-  one of them, so a later TFCI stays stored for the next frame.
+  waiting frame of its user that has met its store entry is resolved by
+  it, each on its own. The TFCI is stored only if it neither was bound nor
+  was stale for one of them, so a later TFCI stays stored for the next
+  frame.
+
+A TFCI taken at ``tfci_`` in cycle t + 1 or later therefore meets the frame
+directly, and one taken in cycle t or earlier reaches the frame through the
+store. The frame enters its lane queue in cycle S, the cycle after its last
+beat leaves the beat buffer, and S is W or later, so the frame brings its
+outcome along.
 
 Races in one cycle are resolved as follows:
 
-* A frame entering the queue meets its store entry first. The TFCI resolved
-  in the same cycle counts for the frame only if the store entry left it
-  waiting.
+* A frame meets its store entry first. The TFCI resolved in the same cycle
+  counts for the frame only if the store entry left it waiting.
 * A store entry that a frame empties in the cycle in which a new TFCI of the
   user is stored holds the new TFCI, and ``tfci_replaced`` stays clear.
 * A TFCI resolved in the cycle in which the frame's time-out is applied
@@ -336,21 +347,22 @@ the store like any other, where the next frame finds it stale.
 S comes two or three cycles after the frame's last beat is taken at
 ``sym_``. A frame of up to three beats can be taken whole into the beat
 buffer while its first beat waits for a free frame buffer, and its S then
-comes later by that wait. The two queue entries of one lane are compared
-with ``TFCI_TIMEOUT`` in every fourth cycle, and a time-out found is applied
-in the next cycle. A frame that moves to the head of its queue in between
-takes its result along. The time-out is therefore applied in one of the
-cycles S + ``TFCI_TIMEOUT`` + 1 to S + ``TFCI_TIMEOUT`` + 4. A matching TFCI
-at ``tfci_`` in cycle S + ``TFCI_TIMEOUT`` or earlier is bound, one in cycle
-S + ``TFCI_TIMEOUT`` + 4 or later finds the frame timed out, and one in the
-3 cycles between can still be bound, depending on the phase of the check.
-These bounds hold for ``TFCI_TIMEOUT`` from 1 to 0xFFFFFC.
+comes later by that wait, while its TFCI is resolved from cycle W. The two
+queue entries of one lane are compared with ``TFCI_TIMEOUT`` in every fourth
+cycle, and a time-out found is applied in the next cycle. A frame that
+moves to the head of its queue in between takes its result along. The
+time-out is therefore applied in one of the cycles S + T + 1 to S + T + 4,
+where T is ``TFCI_TIMEOUT``, or 1 when ``TFCI_TIMEOUT`` is 0. A matching TFCI
+at ``tfci_`` in cycle S + T or earlier is bound, one in cycle S + T + 4 or
+later finds the frame timed out, and one in the 3 cycles between can still
+be bound, depending on the phase of the check. These bounds hold for every
+value of ``TFCI_TIMEOUT``, since a frame's wait is counted in 25 bits.
 
-The store reads the entry of the next frame's user in cycle S - 1 into a
-register and passes the write and the clear of that cycle around it, so
-the frame meets exactly the entry as it stands in cycle S. The time-out
-comparison and this read each take a cycle of their own to keep them off
-the paths into the queue entries and the store's clock gates.
+The store reads the entry of the next whole frame's user in cycle W - 1
+into a register and passes the write and the clear of that cycle around
+it, so the frame meets exactly the entry as it stands in cycle W. The
+time-out comparison and this read each take a cycle of their own to keep
+them off the paths into the queue entries and the store's clock gates.
 
 Drop rules
 ~~~~~~~~~~

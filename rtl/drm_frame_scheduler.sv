@@ -12,6 +12,12 @@ module drm_frame_scheduler (
     input  logic [7:0]       frame_cfn,
     input  logic [11:0]      frame_length,
     input  logic             frame_too_long,
+    input  logic [1:0]       frame_entry,
+    input  logic             frame_discard,
+    input  logic             meet_valid,     // a whole frame meets its store entry
+    input  logic [5:0]       meet_user,
+    input  logic [7:0]       meet_cfn,
+    input  logic [1:0]       meet_entry,
 
     // TFCI STORE
     input  logic             tfci_valid,     // the store's port register
@@ -19,7 +25,7 @@ module drm_frame_scheduler (
     input  logic [7:0]       tfci_cfn,
     input  logic [8:0]       tfci_value,
     output logic             tfci_keep,
-    input  logic             stored_full,    // store entry of frame_user
+    input  logic             stored_full,    // store entry of meet_user
     input  logic [7:0]       stored_cfn,
     input  logic [8:0]       stored_value,
     output logic             stored_clear,
@@ -84,13 +90,15 @@ module drm_frame_scheduler (
     state_t state;
 
     // CYCLE TIME
-    logic [23:0] now;
+    // One bit wider than TFCI_TIMEOUT, so a frame's wait never wraps before
+    // its time-out is found.
+    logic [24:0] now;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             now <= '0;
         end else begin
-            now <= now + 24'd1;
+            now <= now + 25'd1;
         end
     end
 
@@ -101,7 +109,7 @@ module drm_frame_scheduler (
         logic [7:0]  cfn;
         logic [11:0] length;
         logic        too_long;
-        logic [23:9] stamp_high;
+        logic [24:9] stamp_high;
     } frame_t;
 
     // A frame whose TFCI is resolved needs no time stamp, so the low stamp
@@ -367,41 +375,117 @@ module drm_frame_scheduler (
 
     // TFCI RESOLUTION
     // A CFN 1 to 127 ahead of the frame's is later, 128 to 255 ahead (1 to
-    // 128 behind) is stale. A frame arriving from the symbol input first
-    // meets its user's store entry, and only if that leaves it waiting the
-    // TFCI in the store's port register. Every queued frame that is still
-    // waiting is resolved by a port TFCI of its user on its own.
+    // 128 behind) is stale. A whole frame meets its user's store entry
+    // first, and only if that leaves it waiting the TFCI in the store's
+    // port register. From then on every port TFCI of its user resolves it
+    // on its own, while it waits in the beat buffer, as it enters the queue
+    // and while it is queued.
     logic [7:0]  stored_ahead;
     logic        stored_match;
     logic        stored_later;
     logic        stored_stale;
-    logic        arriving_open;
-    logic [7:0]  arriving_ahead;
-    logic        arriving_bind;
-    logic        arriving_later;
-    logic        arriving_behind;
-    binding_t    arriving_binding;
+    logic        meet_open;
+    logic [7:0]  meet_ahead;
+    logic        meet_bind;
+    logic        meet_later;
+    logic        meet_behind;
+    binding_t    meet_binding;
 
-    assign stored_ahead = stored_cfn - frame_cfn;
+    assign stored_ahead = stored_cfn - meet_cfn;
     assign stored_match = stored_full && (stored_ahead == 8'd0);
     assign stored_later = stored_full && (stored_ahead != 8'd0) && !stored_ahead[7];
     assign stored_stale = stored_full && stored_ahead[7];
-    assign stored_clear = frame_valid && (stored_match || stored_stale);
+    assign stored_clear = meet_valid && (stored_match || stored_stale);
 
-    assign arriving_open = frame_valid && !stored_match && !stored_later && tfci_valid && (tfci_user == frame_user);
-    assign arriving_ahead = tfci_cfn - frame_cfn;
-    assign arriving_bind = arriving_open && (arriving_ahead == 8'd0);
-    assign arriving_later = arriving_open && (arriving_ahead != 8'd0) && !arriving_ahead[7];
-    assign arriving_behind = arriving_open && arriving_ahead[7];
+    assign meet_open = meet_valid && !stored_match && !stored_later && tfci_valid && (tfci_user == meet_user);
+    assign meet_ahead = tfci_cfn - meet_cfn;
+    assign meet_bind = meet_open && (meet_ahead == 8'd0);
+    assign meet_later = meet_open && (meet_ahead != 8'd0) && !meet_ahead[7];
+    assign meet_behind = meet_open && meet_ahead[7];
 
     always_comb begin
-        arriving_binding = '{outcome: WAITING, low: now[8:0]};
+        meet_binding = '{outcome: WAITING, low: '0};
         if (stored_match) begin
-            arriving_binding = '{outcome: BOUND, low: stored_value};
-        end else if (stored_later || arriving_later) begin
-            arriving_binding.outcome = LATE;
-        end else if (arriving_bind) begin
-            arriving_binding = '{outcome: BOUND, low: tfci_value};
+            meet_binding = '{outcome: BOUND, low: stored_value};
+        end else if (stored_later || meet_later) begin
+            meet_binding.outcome = LATE;
+        end else if (meet_bind) begin
+            meet_binding = '{outcome: BOUND, low: tfci_value};
+        end
+    end
+
+    // FRAMES BEFORE THE QUEUE
+    // A whole frame that has met its store entry is kept here under the
+    // beat-buffer entry of its last beat until it enters the queue. A frame
+    // meets its entry no later than that cycle, and then takes the result
+    // straight into the queue.
+    typedef struct packed {
+        logic [5:0] user;
+        logic [7:0] cfn;
+    } held_t;
+
+    logic [2:0]     held_valid;
+    held_t [2:0]    held;
+    binding_t [2:0] held_binding;
+    binding_t [2:0] held_resolved;
+    logic [2:0]     held_bind;
+    logic [2:0]     held_behind;
+    logic           frame_done;
+    logic           meet_at_entry;
+    binding_t       arriving_binding;
+
+    assign frame_done = frame_valid || frame_discard;
+    assign meet_at_entry = meet_valid && (meet_entry == frame_entry);
+
+    for (genvar k = 0; k < 3; k++) begin : g_held
+        logic       open;
+        logic [7:0] ahead;
+        logic       later;
+        logic       leaves;
+
+        assign open = tfci_valid && held_valid[k] && (held_binding[k].outcome == WAITING) && (held[k].user == tfci_user);
+        assign ahead = tfci_cfn - held[k].cfn;
+        assign held_bind[k] = open && (ahead == 8'd0);
+        assign later = open && (ahead != 8'd0) && !ahead[7];
+        assign held_behind[k] = open && ahead[7];
+        assign leaves = frame_done && (frame_entry == 2'(k));
+
+        always_comb begin
+            held_resolved[k] = held_binding[k];
+            if (held_bind[k]) begin
+                held_resolved[k] = '{outcome: BOUND, low: tfci_value};
+            end else if (later) begin
+                held_resolved[k].outcome = LATE;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                held_valid[k] <= 1'b0;
+                held[k] <= '0;
+                held_binding[k] <= '0;
+            end else begin
+                if (meet_valid && (meet_entry == 2'(k)) && !leaves) begin
+                    held_valid[k] <= 1'b1;
+                    held[k] <= '{user: meet_user, cfn: meet_cfn};
+                    held_binding[k] <= meet_binding;
+                end else begin
+                    if (leaves) begin
+                        held_valid[k] <= 1'b0;
+                    end
+                    held_binding[k] <= held_resolved[k];
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        arriving_binding = meet_at_entry ? meet_binding : held_resolved[frame_entry];
+        if (!meet_at_entry && !held_valid[frame_entry]) begin
+            arriving_binding.outcome = WAITING;
+        end
+        if (arriving_binding.outcome == WAITING) begin
+            arriving_binding.low = now[8:0];
         end
     end
 
@@ -415,8 +499,8 @@ module drm_frame_scheduler (
     logic [1:0]  next_visit;
     logic [1:0]  visit;
     logic [1:0]  checked;
-    logic [23:0] next_waited [2];
-    logic [23:0] waited [2];       // entries of the visited lane, one cycle old
+    logic [24:0] next_waited [2];
+    logic [24:0] waited [2];       // entries of the visited lane, one cycle old
     logic [1:0]  expired;
     logic [1:0]  overdue;          // entries of the checked lane, one cycle late
     logic        next_pop;
@@ -432,7 +516,7 @@ module drm_frame_scheduler (
 
     for (genvar e = 0; e < 2; e++) begin : g_expiry
         assign next_waited[e] = now - {queue[next_visit][e].stamp_high, binding[next_visit][e].low};
-        assign expired[e] = 24'(waited[e] + 24'd1) >= tfci_timeout;
+        assign expired[e] = 25'(waited[e] + 25'd1) >= {1'b0, tfci_timeout};
     end
 
     assign next_pop = pop_lane[next_visit];
@@ -450,8 +534,8 @@ module drm_frame_scheduler (
             waited[1] <= '1;
             overdue <= '0;
         end else begin
-            waited[0] <= next_to_head ? 24'd0 : (next_pop ? next_waited[1] : next_waited[0]);
-            waited[1] <= next_to_tail ? 24'd0 : next_waited[1];
+            waited[0] <= next_to_head ? 25'd0 : (next_pop ? next_waited[1] : next_waited[0]);
+            waited[1] <= next_to_tail ? 25'd0 : next_waited[1];
             overdue[0] <= !visit_to_head && (visit_pop ? expired[1] : expired[0]);
             overdue[1] <= !visit_to_tail && !visit_pop && expired[1];
         end
@@ -492,7 +576,7 @@ module drm_frame_scheduler (
         assign queue_ready[l] = (queue_fill[l] != 2'd0) && (binding[l][0].outcome != WAITING);
     end
 
-    assign tfci_keep = !(|entry_bind) && !(|entry_behind) && !arriving_bind && !arriving_behind;
+    assign tfci_keep = !(|entry_bind) && !(|entry_behind) && !(|held_bind) && !(|held_behind) && !meet_bind && !meet_behind;
 
     // FRAME CHECKS
     logic        length_multiple;
@@ -1197,7 +1281,7 @@ module drm_frame_scheduler (
         frame_t tail;
         frame_t arriving;
 
-        assign arriving = {frame_user, frame_cfn, frame_length, frame_too_long, now[23:9]};
+        assign arriving = {frame_user, frame_cfn, frame_length, frame_too_long, now[24:9]};
 
         always_ff @(posedge head_clk or negedge rst_n) begin
             if (!rst_n) begin

@@ -28,11 +28,18 @@ module drm_symbol_input (
     output logic             frame_valid,
     output logic [1:0]       frame_lane,
     output logic [5:0]       frame_user,
-    output logic [5:0]       next_user,        // user of a frame that can end in this cycle
     output logic [7:0]       frame_cfn,
     output logic [11:0]      frame_length,
     output logic             frame_too_long,
-    output logic             discard            // frame of a user without an enabled lane
+    output logic [1:0]       frame_entry,      // buffer entry of the frame's last beat
+    output logic             discard,          // frame of a user without an enabled lane
+
+    // WHOLE FRAMES TO THE TFCI STORE
+    output logic [5:0]       next_user,        // store entry read in this cycle
+    output logic             meet_valid,       // a frame meets its store entry
+    output logic [5:0]       meet_user,
+    output logic [7:0]       meet_cfn,
+    output logic [1:0]       meet_entry
 );
 
     localparam int MAX_LENGTH = 2560;
@@ -163,11 +170,92 @@ module drm_symbol_input (
         assign buffer_first[i] = entry.first;
     end
 
-    // NEXT USER
-    // The TFCI store reads this user's entry into its lookup register, so
-    // it is taken from flops through the head multiplexer alone and not
-    // through the pop decision.
-    assign next_user = in_frame ? current_user : head.user;
+    // WHOLE FRAMES
+    // A frame is whole once the beat that ends it is taken, which is its
+    // sym_last beat or the next frame's first beat. Whole frames queue here
+    // in order, and the TFCI store is read for one of them a cycle, so each
+    // meets its store entry while it may still wait in the beat buffer, and
+    // no later than the cycle in which it enters the scheduler's queue.
+    typedef struct packed {
+        logic [5:0] user;
+        logic [7:0] cfn;
+        logic [1:0] entry;
+    } whole_t;
+
+    logic         port_in_frame;
+    logic [5:0]   port_user;
+    logic [7:0]   port_cfn;
+    logic         ends_previous;
+    logic         ends_own;
+    logic [1:0]   previous_entry;
+    whole_t       previous_whole;
+    whole_t       own_whole;
+    whole_t [1:0] whole;
+    logic [1:0]   whole_fill;
+    whole_t [1:0] whole_next;
+    logic [1:0]   whole_fill_next;
+    logic [2:0]   meet_lookup;
+
+    assign ends_previous = push && port_in_frame && sym_first;
+    assign ends_own = push && (port_in_frame || sym_first) && sym_last;
+    assign previous_entry = (write_pointer == 2'd0) ? 2'd2 : write_pointer - 2'd1;
+    assign previous_whole = '{user: port_user, cfn: port_cfn, entry: previous_entry};
+    assign own_whole.user = sym_first ? sym_user : port_user;
+    assign own_whole.cfn = sym_first ? sym_cfn : port_cfn;
+    assign own_whole.entry = write_pointer;
+
+    // Two entries are enough. Only a beat with sym_first and sym_last
+    // inside a frame ends two frames, and it leaves no frame open, so the
+    // beat after it ends none.
+    always_comb begin
+        whole_next = whole;
+        whole_fill_next = whole_fill;
+        if (whole_fill != 2'd0) begin
+            whole_next[0] = whole[1];
+            whole_fill_next = whole_fill - 2'd1;
+        end
+        if (ends_previous) begin
+            whole_next[whole_fill_next[0]] = previous_whole;
+            whole_fill_next = whole_fill_next + 2'd1;
+        end
+        if (ends_own) begin
+            whole_next[whole_fill_next[0]] = own_whole;
+            whole_fill_next = whole_fill_next + 2'd1;
+        end
+    end
+
+    assign next_user = whole[0].user;
+    assign meet_lookup = lane_map[whole[0].user];
+
+    // A frame of a user without an enabled lane is discarded, so it takes
+    // no TFCI.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_in_frame <= 1'b0;
+            port_user <= '0;
+            port_cfn <= '0;
+            whole <= '0;
+            whole_fill <= '0;
+            meet_valid <= 1'b0;
+            meet_user <= '0;
+            meet_cfn <= '0;
+            meet_entry <= '0;
+        end else begin
+            if (push) begin
+                port_in_frame <= (port_in_frame || sym_first) && !sym_last;
+            end
+            if (push && sym_first) begin
+                port_user <= sym_user;
+                port_cfn <= sym_cfn;
+            end
+            whole <= whole_next;
+            whole_fill <= whole_fill_next;
+            meet_valid <= (whole_fill != 2'd0) && meet_lookup[2];
+            meet_user <= whole[0].user;
+            meet_cfn <= whole[0].cfn;
+            meet_entry <= whole[0].entry;
+        end
+    end
 
     // FRAME TRACKING AND LANE BUS
     always_ff @(posedge clk or negedge rst_n) begin
@@ -190,6 +278,7 @@ module drm_symbol_input (
             frame_cfn <= '0;
             frame_length <= '0;
             frame_too_long <= 1'b0;
+            frame_entry <= '0;
             discard <= 1'b0;
         end else begin
             in_valid <= '0;
@@ -227,6 +316,7 @@ module drm_symbol_input (
                     frame_cfn <= starting ? head.cfn : current_cfn;
                     frame_length <= length_after;
                     frame_too_long <= length_sum > 13'(MAX_LENGTH);
+                    frame_entry <= read_pointer;
                 end else begin
                     in_frame <= 1'b1;
                 end

@@ -13,7 +13,7 @@ module drm_tfci_store (
     output logic [7:0] port_cfn,
     output logic [8:0] port_value,     // values above 255 read as 256 plus the low byte
     input  logic       keep,           // no waiting frame took or discarded the port TFCI
-    input  logic [5:0] next_user,      // user of a frame that can enter the queue next cycle
+    input  logic [5:0] next_user,      // user of the whole frame that meets its entry next cycle
     input  logic [5:0] lookup_user,
     output logic       lookup_full,    // entry of the last cycle's next_user
     output logic [7:0] lookup_cfn,

@@ -264,6 +264,11 @@ module drm_top (
     logic [1:0]  frame_lane;
     logic [5:0]  frame_user;
     logic [5:0]  next_frame_user;
+    logic [1:0]  frame_entry;
+    logic        meet_valid;
+    logic [5:0]  meet_user;
+    logic [7:0]  meet_cfn;
+    logic [1:0]  meet_entry;
     logic [7:0]  frame_cfn;
     logic [11:0] frame_length;
     logic        frame_too_long;
@@ -291,11 +296,16 @@ module drm_top (
         .frame_valid    (frame_valid),
         .frame_lane     (frame_lane),
         .frame_user     (frame_user),
-        .next_user      (next_frame_user),
         .frame_cfn      (frame_cfn),
         .frame_length   (frame_length),
         .frame_too_long (frame_too_long),
-        .discard        (discard_event)
+        .frame_entry    (frame_entry),
+        .discard        (discard_event),
+        .next_user      (next_frame_user),
+        .meet_valid     (meet_valid),
+        .meet_user      (meet_user),
+        .meet_cfn       (meet_cfn),
+        .meet_entry     (meet_entry)
     );
 
     logic        tfci_port_valid;
@@ -324,7 +334,7 @@ module drm_top (
         .port_value    (tfci_port_value),
         .keep          (tfci_keep),
         .next_user     (next_frame_user),
-        .lookup_user   (frame_user),
+        .lookup_user   (meet_user),
         .lookup_full   (tfci_stored_full),
         .lookup_cfn    (tfci_stored_cfn),
         .lookup_value  (tfci_stored_value),
@@ -352,6 +362,12 @@ module drm_top (
         .frame_cfn          (frame_cfn),
         .frame_length       (frame_length),
         .frame_too_long     (frame_too_long),
+        .frame_entry        (frame_entry),
+        .frame_discard      (discard_event),
+        .meet_valid         (meet_valid),
+        .meet_user          (meet_user),
+        .meet_cfn           (meet_cfn),
+        .meet_entry         (meet_entry),
         .tfci_valid         (tfci_port_valid),
         .tfci_user          (tfci_port_user),
         .tfci_cfn           (tfci_port_cfn),
