@@ -16,8 +16,31 @@ repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 # PINS
 source flow/$level/pins.tcl
 
+# HELD CELLS
+# Placed and legalized ahead of the timing-driven pass, which may not move them.
+set held_insts {}
+foreach {pattern x y} $held_cells {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            lappend held_insts $inst
+        }
+    }
+}
+if {[llength $held_insts] > 0} {
+    detailed_placement -max_displacement $legal_displacement
+    foreach inst $held_insts {
+        $inst setPlacementStatus FIRM
+    }
+}
+puts "held cells: [llength $held_insts]"
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach inst $held_insts {
+    $inst setPlacementStatus PLACED
+}
 
 # ANCHORED CELLS
 # Legalization takes them to the free sites nearest their spot.

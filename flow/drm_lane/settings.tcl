@@ -25,6 +25,7 @@ set top_strap_pitch 30.24
 
 # PLACEMENT
 set anchored_cells {}
+set held_cells {}
 set place_density 0.62
 
 # LEGALIZATION

@@ -35,6 +35,11 @@ set supply_tap_width 20.0
 
 # PLACEMENT
 set place_density 0.62
+# The symbol input looks up a frame's lane in LANE_MAP and decides its pop and credit on the same
+# cycle. The timing-driven pass placed the 192 LANE_MAP flops beside the register block, 1.8 mm east
+# of the symbol input, and that path read -0.85 ns after the clock tree (run 23). They are held at the
+# west end of the spine, between the symbol input and the TFCS memory, while the pass runs.
+set held_cells {u_regs.lane_map* 650.0 990.0}
 
 # LEGALIZATION
 # Timing repair in global placement buffers long wires across the lanes, where
