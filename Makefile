@@ -297,17 +297,20 @@ gatesim-bad-inputs: $(LANE_NETLIST) $(TOP_NETLIST)
 # Cases that fail on the RTL and stay listed in signoff/pending until the RTL is fixed. Each is played
 # by the top-level bench, built here with the frame buffer's own model, the kit's models of the other
 # SRAMs and models of the two kit cells in the RTL.
+# The bench is built under tb/scheduler_clock.sv, which can move the scheduler's cycle counter on. The
+# sign-off bench may not reach inside the design, so tfci_timeout_top, which needs the move, is played
+# only here.
 # Verilator's own report lines, which begin with "- ", follow the bench's verdict.
-KNOWN_MISSES :=
+KNOWN_MISSES := tfci_buffer_frames tfci_timeout_top
 BENCH_SRAM_MODELS := tests/kit_cells.sv tb/frame_buffer_model.sv \
 	$(foreach sram,$(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAMS)),$(SRAM_DIR)/verilog/$(sram).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-$(BUILD)/misses/obj/bench: $(TOP_RTL) tb/drm_tb.sv tests/kit_cells.sv tb/frame_buffer_model.sv
+$(BUILD)/misses/obj/bench: $(TOP_RTL) tb/drm_tb.sv tb/scheduler_clock.sv tests/kit_cells.sv tb/frame_buffer_model.sv
 	rm -rf $(BUILD)/misses/obj && mkdir -p $(BUILD)/misses
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--Mdir $(BUILD)/misses/obj --top-module drm_tb -o bench -j $(THREADS) -Irtl \
-		$(BENCH_SRAM_MODELS) $(TOP_RTL) tb/drm_tb.sv > $(BUILD)/misses/build.log 2>&1 || (tail -20 $(BUILD)/misses/build.log; false)
+		--Mdir $(BUILD)/misses/obj --top-module drm_tb_clock -o bench -j $(THREADS) -Irtl \
+		$(BENCH_SRAM_MODELS) $(TOP_RTL) tb/drm_tb.sv tb/scheduler_clock.sv > $(BUILD)/misses/build.log 2>&1 || (tail -20 $(BUILD)/misses/build.log; false)
 
 known-misses: $(BUILD)/misses/obj/bench
 	status=0; for case in $(KNOWN_MISSES); do \

@@ -275,7 +275,9 @@ class TopModel:
     def run(self, events):
         """Apply stimulus events in order: ("beat", count, first, last, user,
         cfn, symbols), ("tfci", user, cfn, value), ("idle", cycles),
-        ("mark", number). Frames still waiting at the end time out."""
+        ("advance", cycles), ("mark", number). An advance moves the
+        scheduler's cycle counter on, which only brings time-outs nearer.
+        Frames still waiting at the end time out."""
         for event in events:
             kind = event[0]
             if kind == "beat":
@@ -284,7 +286,7 @@ class TopModel:
             elif kind == "tfci":
                 self.time += 1
                 self.tfci(*event[1:])
-            elif kind == "idle":
+            elif kind in ("idle", "advance"):
                 self.time += event[1]
             elif kind != "mark":
                 raise ModelError("unknown event %r" % (event,))
@@ -630,6 +632,8 @@ def load_case(folder):
             events.append(("idle", field(word, 0, 32)))
         elif kind == 0x04:
             events.append(("mark", field(word, 0, 8)))
+        elif kind == 0x05:
+            events.append(("advance", field(word, 0, 32)))
         elif kind == 0xFF:
             break
         else:

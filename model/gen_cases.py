@@ -23,6 +23,7 @@ KIND_SYMBOL = 0x01
 KIND_TFCI = 0x02
 KIND_IDLE = 0x03
 KIND_MARK = 0x04
+KIND_ADVANCE = 0x05                                          # scheduler cycle counter moved on
 KIND_END = 0xFF
 MARK_HOLD_OUTPUT = 5                                         # dec_ready held low
 MARK_RELEASE_OUTPUT = 6
@@ -139,6 +140,9 @@ class Case:
     def mark(self, number):
         self.events.append(("mark", number))
 
+    def advance(self, cycles):
+        self.events.append(("advance", cycles))
+
     def tfci(self, user, cfn, value, spacing=TFCI_SPACING):
         last = self.completed.get(user)
         if last is not None and self.time - last < spacing:
@@ -176,8 +180,8 @@ class Case:
               spacing=TFCI_SPACING):
         """Send one frame. tfci is "last" (TFCI just before the last beat),
         "first" (before the first beat), a beat number (before that beat),
-        ("after", k) (k cycles after the cycle in which the last beat is
-        taken) or None; value overrides the TFCI value, extra = (cfn, value)
+        ("before", k) (k cycles before the first beat), ("after", k) (k
+        cycles after the cycle in which the last beat is taken) or None; value overrides the TFCI value, extra = (cfn, value)
         sends another TFCI before the last beat, length replaces the frame
         by random symbols of that length, counts gives the beat sizes, and
         spacing is the least number of cycles from the user's previous
@@ -195,6 +199,9 @@ class Case:
             number, cfn, len(symbols), tfci_value if tfci else "none")
         if tfci == "first":
             self.tfci(number, cfn, tfci_value, spacing)
+        if isinstance(tfci, tuple) and tfci[0] == "before":
+            self.tfci(number, cfn, tfci_value, spacing)
+            self.idle(tfci[1] - 1)
         taken = 0
         for index, count in enumerate(counts):
             last = index == len(counts) - 1
@@ -214,7 +221,7 @@ class Case:
         self.completed[number] = self.time
         self.frames += 1
 
-        if isinstance(tfci, tuple):
+        if isinstance(tfci, tuple) and tfci[0] == "after":
             if tfci[1] > 1:
                 self.idle(tfci[1] - 1)
             self.tfci(number, cfn, tfci_value, spacing=0)
@@ -326,6 +333,8 @@ def stimulus_word(event):
         return KIND_TFCI << 88 | user << 77 | cfn << 69 | value
     if kind == "idle":
         return KIND_IDLE << 88 | event[1]
+    if kind == "advance":
+        return KIND_ADVANCE << 88 | event[1]
     return KIND_MARK << 88 | event[1]
 
 
@@ -874,10 +883,94 @@ def tfci_timeout_final():
     return case
 
 
+# Frame A of each user closes its region and its block is held at dec_, frame B waits for the region
+# and frame C waits behind B in the lane's other frame buffer. Frame D then finds no free frame buffer
+# and stays whole in the symbol input's beat buffer, where the TFCI of the user's next CFN comes 20 to
+# 320 cycles after D is taken. D must keep its own TFCI, and frame E, sent without one once the output
+# has drained, takes the stored one. The rounds play one lane, two and three lanes at once, and one lane
+# with one-beat frames of users on free lanes held behind D in the beat buffer.
+BUFFER_GAPS = (20, 80, 140, 200, 260, 320)
+BUFFER_STEPS = (40, 150, 60)                                 # cycles after frames A, B and C
+BUFFER_TFCI_LEAD = 10
+
+
+def buffered_round(case, cfns, stopped, behind, gap):
+    case.mark(MARK_HOLD_OUTPUT)
+    for step in range(4):
+        for number in stopped:
+            case.frame(number, cfns[number], tfci=("before", BUFFER_TFCI_LEAD), spacing=0)
+            cfns[number] += 1
+        if step < len(BUFFER_STEPS):
+            case.idle(BUFFER_STEPS[step])
+    for number in behind:
+        case.frame(number, cfns[number], tfci=("before", BUFFER_TFCI_LEAD), spacing=0)
+        cfns[number] += 1
+    case.idle(gap - 1)
+    for number in stopped + behind:
+        case.tfci(number, cfns[number], 0, spacing=0)
+    case.idle(300)
+    case.mark(MARK_RELEASE_OUTPUT)
+    case.idle(600)
+    for number in stopped + behind:
+        case.frame(number, cfns[number], tfci=None)
+        cfns[number] += 1
+    case.idle(300)
+
+
+def tfci_buffer_frames():
+    case = Case("tfci_buffer_frames", 24)
+    users = (20, 21, 22)
+    for lane, number in enumerate(users):
+        case.user(number, lane, 1, [Channel(0)], [[[(8, 0)]]])
+    case.layout()
+    cfns = {number: 40 for number in users}
+    rounds = [(users[:lanes], ()) for lanes in (1, 2, 3)] + [(users[:1], users[1:])]
+    for stopped, behind in rounds:
+        for gap in BUFFER_GAPS:
+            buffered_round(case, cfns, stopped, behind, gap)
+    return case
+
+
+# Users 12 to 15, one on each lane, each send a frame with its TFCI and then a frame of the next CFN
+# without one, 6 cycles after the user before, so the four frames meet the time-out check in different
+# phases. Once all four wait, the scheduler's cycle counter is moved on to 256 cycles short of 2^24,
+# and each frame must then be dropped for its time-out, with its TTI's block flagged bad. The time-out
+# is the largest value of TFCI_TIMEOUT or just below it.
+def timeout_top(name, seed, timeout):
+    case = Case(name, seed, timeout=timeout)
+    users = (12, 13, 14, 15)
+    for lane, number in enumerate(users):
+        case.user(number, lane, 1, [Channel(0)], [[[(8, 0)]]])
+    case.layout()
+    for number in users:
+        case.frame(number, 4, tfci="first", spacing=0)
+    case.idle(300)
+    for number in users:
+        case.frame(number, 5, tfci=None)
+        case.idle(5)
+    case.idle(20)
+    case.advance(0xFFFF00)
+    case.idle(600)
+    return case
+
+
+def tfci_timeout_top():
+    return timeout_top("tfci_timeout_top", 25, 0xFFFFFF)
+
+
+def tfci_timeout_fffffe():
+    return timeout_top("tfci_timeout_fffffe", 26, 0xFFFFFE)
+
+
+def tfci_timeout_fffffd():
+    return timeout_top("tfci_timeout_fffffd", 27, 0xFFFFFD)
+
+
 BUILDERS = (workload, puncture, turbo, tti, compressed, tfci_errors, drop_tti, short_frames,
             odd_sizes, segment_ends, frame_rules, repetition_gap, turbo_slots, long_blocks,
             lane_mix, short_closings, uneven_segments, alternating_splits, lost_frames,
-            tfci_timeout_final, tfci_stale, tfci_behind, tfci_waiting, tfci_waiting_four)
+            tfci_timeout_final, tfci_stale, tfci_behind, tfci_waiting, tfci_waiting_four,
+            tfci_buffer_frames, tfci_timeout_top, tfci_timeout_fffffe, tfci_timeout_fffffd)
 
 
 def generate(folder, verbose):

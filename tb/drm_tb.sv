@@ -1,4 +1,14 @@
 // Self-checking top-level testbench of drm_top.
+
+// A case may ask for the scheduler's cycle counter to be moved on (stimulus kind 05), so that a time-out near
+// the top of TFCI_TIMEOUT comes due within the case. The bench itself never reaches inside the design, so the
+// move is made by tb/scheduler_clock.sv, which only make known-misses builds in.
+package scheduler_clock;
+  int asked = 0;
+  int moved = 0;
+  logic [31:0] cycles = '0;
+endpackage
+
 module drm_tb;
 
   // LIMITS
@@ -10,6 +20,7 @@ module drm_tb;
   localparam longint CycleLimit = 300000;
   localparam int RingTimeout = 600;                // ring_clk cycles for a response
   localparam int SlowFrameResetCycles = 115;       // 72 to 158 fall between the first and the last take
+  localparam longint DrainLimit = 4000;            // clk cycles for the last beats once the counter has moved
 
   // REGISTER MAP
   localparam logic [15:0] AddrId = 16'h0000;
@@ -167,6 +178,7 @@ module drm_tb;
   int split_number = 0;
   longint split_longest = 0;
   longint period_longest = 0;                      // equal and uneven splits together
+  longint drain_limit = 0;                         // clk cycles after the stimulus, 0 leaves it to the watchdog
 
   // MONITOR STATE
   bit monitor_enable = 1'b0;
@@ -461,6 +473,7 @@ module drm_tb;
 
     case_name = name;
     case_errors = 0;
+    drain_limit = 0;
     dec_taken = 0;
     sym_taken = 0;
     player_done = 1'b0;
@@ -943,6 +956,7 @@ module drm_tb;
           end
         end
         8'h04: phase_mark(word[7:0]);
+        8'h05: advance_scheduler_clock(word[31:0]);
         8'hFF: ended = 1'b1;
         default: begin
           fail($sformatf("case %s: stim.hex word %0d has kind %h", case_name, i, kind));
@@ -954,6 +968,19 @@ module drm_tb;
     if (phase == 1)
       report_frame_cycles();
     player_done = 1'b1;
+  endtask
+
+  // Every frame still waiting is due soon after the counter has moved, so the wait for the case's last beats is
+  // bounded, and a frame that is never dropped shows as a miss of its case rather than as the watchdog.
+  task automatic advance_scheduler_clock(input logic [31:0] cycles);
+    scheduler_clock::cycles = cycles;
+    scheduler_clock::asked++;
+    idle_cycle();
+    idle_cycle();
+    if (scheduler_clock::moved != scheduler_clock::asked)
+      fail($sformatf("case %s moves the scheduler's cycle counter, which this build of the bench cannot do",
+                     case_name), 1'b1);
+    drain_limit = DrainLimit;
   endtask
 
   // frame of random symbols
@@ -972,8 +999,13 @@ module drm_tb;
 
   // CASE RUNS
   task automatic wait_for_expected();
-    while (expect_remaining > 0)
+    longint drained;
+    drained = 0;
+    while (expect_remaining > 0 && !(drain_limit > 0 && drained > drain_limit)) begin
       @(negedge clk);
+      if (player_done)
+        drained++;
+    end
   endtask
 
   // quiet stretch after the last beat
@@ -2382,6 +2414,11 @@ module drm_tb;
         run_case("tfci_behind");
         run_case("tfci_waiting");
         run_case("tfci_waiting_four");
+      end
+      "tfci_timeout_top": begin
+        run_case(case_name);
+        run_case("tfci_timeout_fffffe");
+        run_case("tfci_timeout_fffffd");
       end
       "compressed": begin
         run_case(case_name);
