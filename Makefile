@@ -17,7 +17,7 @@ TOP_RTL := $(call design_files,design.json)
 
 .PHONY: all synth-lane place-lane synth-top place-top ci-lane check-floorplan-lane check-floorplan-top \
 	signoff signoff-lane signoff-top power-workload-lane power-workload-top handoff known-misses flat-timing clock-hierarchy hold-buffers floorplan-final chains scan-handoff phys-checks phys-bad-inputs scan-sim-lane scan-sim mbist-sim four-state-sim gatesim gatesim-bad-inputs \
-	early-lane early-top worst-paths handoff-views handoff-bad-sdc handoff-readback handoff-bad-readback handoff-manifest release record record-lane record-top antenna-deck unit-table layout-picture tap-currents ci ci-model ci-bench-top ci-bench-lane ci-top clean
+	early-lane early-top counter-cases worst-paths handoff-views handoff-bad-sdc handoff-readback handoff-bad-readback handoff-manifest release record record-lane record-top antenna-deck unit-table layout-picture tap-currents ci ci-model ci-bench-top ci-bench-lane ci-top clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -232,7 +232,7 @@ SIGNOFF_UNRECORDED := signoff run -j $(SIGNOFF_JOBS)
 signoff_run = mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/$(1).failed && \
 	($(or $(3),$(SIGNOFF)) $(2) --out $(BUILD)/signoff/$(1) || touch $(BUILD)/signoff/$(1).failed)
 
-signoff: signoff-lane signoff-top power-workload-lane power-workload-top gatesim gatesim-bad-inputs phys-checks phys-bad-inputs antenna-deck
+signoff: signoff-lane signoff-top power-workload-lane power-workload-top counter-cases gatesim gatesim-bad-inputs phys-checks phys-bad-inputs antenna-deck
 	@failed="$$(ls $(BUILD)/signoff/*.failed 2>/dev/null)"; test -z "$$failed" || (echo "sign-off failed: $$failed"; false)
 
 signoff-lane: $(LANE)/$(LANE_FINAL_STAGE).odb $(LANE)/final.gds
@@ -293,15 +293,16 @@ gatesim-bad-inputs: $(LANE_NETLIST) $(TOP_NETLIST)
 	$(call expect_fail,$(PYTHON) scripts/four_state_sim.py $(NETLISTS) --plant-fault \
 		--out $(GATESIM)/bad_four_state,bad_four_state,^FOUR_STATE FAIL: .* unknown samples)
 
-# KNOWN MISSES
-# Cases that fail on the RTL and stay listed in signoff/pending until the RTL is fixed. Each is played
-# by the top-level bench, built here with the frame buffer's own model, the kit's models of the other
-# SRAMs and models of the two kit cells in the RTL.
-# The bench is built under tb/scheduler_clock.sv, which can move the scheduler's cycle counter on. The
-# sign-off bench may not reach inside the design, so tfci_timeout_top, which needs the move, is played
-# only here.
+# KNOWN MISSES AND COUNTER CASES
+# Known misses are cases that fail on the RTL and stay listed in signoff/pending until the RTL is fixed.
+# Counter cases move the scheduler's cycle counter on, so that a time-out at the top of TFCI_TIMEOUT
+# comes due within the case. The sign-off bench may not reach inside the design, so they are played
+# only here, by a bench built under tb/scheduler_clock.sv, which makes that move. The bench is built
+# with the frame buffer's own model, the kit's models of the other SRAMs and models of the two kit
+# cells in the RTL.
 # Verilator's own report lines, which begin with "- ", follow the bench's verdict.
-KNOWN_MISSES := tfci_buffer_frames tfci_timeout_top
+KNOWN_MISSES :=
+COUNTER_CASES := tfci_timeout_top
 BENCH_SRAM_MODELS := tests/kit_cells.sv tb/frame_buffer_model.sv \
 	$(foreach sram,$(filter-out RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAMS)),$(SRAM_DIR)/verilog/$(sram).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -312,12 +313,17 @@ $(BUILD)/misses/obj/bench: $(TOP_RTL) tb/drm_tb.sv tb/scheduler_clock.sv tests/k
 		--Mdir $(BUILD)/misses/obj --top-module drm_tb_clock -o bench -j $(THREADS) -Irtl \
 		$(BENCH_SRAM_MODELS) $(TOP_RTL) tb/drm_tb.sv tb/scheduler_clock.sv > $(BUILD)/misses/build.log 2>&1 || (tail -20 $(BUILD)/misses/build.log; false)
 
-known-misses: $(BUILD)/misses/obj/bench
-	status=0; for case in $(KNOWN_MISSES); do \
+play_cases = status=0; for case in $(1); do \
 		$(BUILD)/misses/obj/bench +verilator+seed+1 +test=$$case +period_ns=8.51 > $(BUILD)/misses/$$case.log 2>&1; \
 		if grep -v "^- " $(BUILD)/misses/$$case.log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" $(BUILD)/misses/$$case.log; \
 		then echo "$$case: passes"; else echo "$$case: fails"; grep -m12 "^FIGURE\|^MISMATCH\|BENCH FAIL\|Assertion\|%Error" $(BUILD)/misses/$$case.log; status=1; fi; \
 	done; exit $$status
+
+known-misses: $(BUILD)/misses/obj/bench
+	$(call play_cases,$(KNOWN_MISSES))
+
+counter-cases: $(BUILD)/misses/obj/bench
+	$(call play_cases,$(COUNTER_CASES))
 
 # PROJECT CHECKS ON THE FINAL DATA
 # Flat timing reads the netlists and parasitics that the sign-off runs write; the other checks read the
@@ -614,7 +620,7 @@ ci-lane: $(LANE)/5_global_place.odb
 ci-top: $(TOP)/1_synth.v
 	signoff run signoff/drm_top.toml -D build=$(BUILD) -D lane=$(BUILD)/no_lane_views --early $< --out $(BUILD)/signoff/drm_top.early
 
-ci: ci-model ci-bench-top ci-bench-lane ci-lane ci-top
+ci: ci-model ci-bench-top ci-bench-lane counter-cases ci-lane ci-top
 
 # .ci/run starts the four parts as separate make processes.
 

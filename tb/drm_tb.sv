@@ -2,7 +2,7 @@
 
 // A case may ask for the scheduler's cycle counter to be moved on (stimulus kind 05), so that a time-out near
 // the top of TFCI_TIMEOUT comes due within the case. The bench itself never reaches inside the design, so the
-// move is made by tb/scheduler_clock.sv, which only make known-misses builds in.
+// move is made by tb/scheduler_clock.sv, which only the bench of make counter-cases builds in.
 package scheduler_clock;
   int asked = 0;
   int moved = 0;
@@ -2414,6 +2414,7 @@ module drm_tb;
         run_case("tfci_behind");
         run_case("tfci_waiting");
         run_case("tfci_waiting_four");
+        run_case("tfci_buffer_frames");
       end
       "tfci_timeout_top": begin
         run_case(case_name);

@@ -246,7 +246,8 @@ netlist.
 | `make tap-currents` | current through each supply tap of the top at the signed-off load, from sign-off's IR run |
 | `make gatesim gatesim-bad-inputs` | scan shift, MBIST from the TAP and four-state runs on the final netlists, and their planted faults |
 | `make phys-checks phys-bad-inputs` | flat timing, clock across the hierarchy, hold buffers, outline, chains, scan hand-off, and their planted faults |
-| `make known-misses` | cases that fail on the RTL and stand in `signoff/pending` (`tfci_buffer_frames`, `tfci_timeout_top`) |
+| `make known-misses` | cases that fail on the RTL and stand in `signoff/pending` (none at present) |
+| `make counter-cases` | the time-out cases at the top of `TFCI_TIMEOUT` (`tfci_timeout_top`), played by a bench that moves the scheduler's cycle counter on, outside the sign-off bench, which may not reach inside the design; part of CI and of `make signoff` |
 | `make ci` | what CI runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `python3 model/drm_model.py --self-check` | the model's transmit and receive chains against each other |
