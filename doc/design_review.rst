@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added rows
 R13 to R18, and the widened west column (R24) was reviewed again in rows
-R25 to R27. Rows R29 to R31 are faults found later by driving the ports of
-the signed-off design against the specification. Each row gives the failing case, its severity, the fix now in
-the specification, and the test or run that covers it. A test named here
+R25 to R27. Rows R29 to R33 are faults found later by driving the ports of
+the signed-off design against the specification. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. A test named here
 that does not exist yet, or does not pass yet, is listed in the README's
 open items.
 
@@ -366,3 +367,32 @@ open items.
        534,444 um2.
      - bench case ``alternating_splits`` in the bench run ``workload``,
        whose ``frame_cycles`` is the worst over every split
+   * - R32
+     - User 20 on lane 0 sends one-beat frames A to D, each after its TFCI.
+       A's block is held at ``dec_``, B waits for the region, C waits
+       behind B, and D, with no free frame buffer, stays whole in the
+       symbol input's beat buffer. The TFCI of the next CFN arrives 20 to
+       320 cycles later and replaces D's in the store, so D is dropped as
+       late with ``tfci_replaced``. The store was read for a frame only as
+       it entered its lane queue.
+     - high
+     - A frame is queued in the symbol input as soon as the beat that ends
+       it is taken, and meets its store entry two cycles later, one frame a
+       cycle in order. Its outcome is kept under the beat-buffer entry of
+       its last beat, every later TFCI of its user resolves it there, and it
+       enters the lane queue with that outcome. The store's read address
+       now comes from a register.
+     - bench case ``tfci_buffer_frames`` in the bench run ``tfci_errors``
+   * - R33
+     - ``TFCI_TIMEOUT`` at 0xFFFFFF, four users each send a frame without a
+       TFCI. The 24-bit wait of a frame wraps to 0 one cycle after
+       0xFFFFFE, and a lane is compared only every fourth cycle, so three of
+       the four frames are never timed out and their lanes hang. 0xFFFFFE
+       and 0xFFFFFD miss some phases in the same way.
+     - high
+     - The cycle counter, the time stamps and the wait are 25 bits, so a
+       wait never wraps before the compare finds it for any register
+       value, and 0 acts as 1.
+     - bench cases ``tfci_timeout_top``, ``tfci_timeout_fffffe`` and
+       ``tfci_timeout_fffffd`` in ``make counter-cases``, which moves the
+       scheduler's cycle counter on
