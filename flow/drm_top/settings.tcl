@@ -99,7 +99,10 @@ set route_setup_margin 0.4
 # (6,486 overflows after the first pass, run 5). With the wider column, 68 horizontal overflows on Metal3
 # and Metal5 were left at the west end of the parameter memory after five passes, where its pins draw the
 # spine's nets in under the memory, and the router asked for no reduction on Metal5 (run 6).
-set routing_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
+# With the LANE_MAP flops held at the spine's west end, 105 horizontal overflows on Metal3 and Metal5 were
+# left after 50 passes, in two columns a few gcells wide at the TFCI store and at the west end of the
+# parameter memory, so Metal3 gives up 10% of its tracks instead of 20% (run 24).
+set routing_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
 
 # DETAILED ROUTE
 # Past the eighth pass the router's stubborn-tile passes run on one thread for up to half an hour each,
