@@ -53,12 +53,23 @@ if {[info exists route_design_margin]} {
 } else {
     repair_design
 }
+set legalize_repairs [expr {[info exists route_legalize_repairs] && $route_legalize_repairs}]
+if {$legalize_repairs} {
+    global_route -start_incremental
+    detailed_placement -max_displacement $legal_displacement
+    global_route -end_incremental
+}
 # Run 8's top met setup here by 0.06 ns and missed it by 0.65 ns on its wires as extracted, before the
 # slow corner's added capacitance, so the top repairs with a margin of its own.
 set route_setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
 foreach round {first second} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $route_setup_margin
+    if {$legalize_repairs} {
+        global_route -start_incremental
+        detailed_placement -max_displacement $legal_displacement
+        global_route -end_incremental
+    }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     global_route -start_incremental
     detailed_placement -max_displacement $legal_displacement

@@ -93,6 +93,10 @@ set hold_buffer_percent 10
 
 # GLOBAL ROUTE
 set route_pin_buffers 1
+# Long-wire buffers of the repair can land over a lane. The hold repair legalizes what it finds with the
+# stock reach of 500 sites and stopped on ten such buffers (DPL-0036, run 24), so the route stage
+# legalizes with the die-wide reach after the design repair and after each setup repair.
+set route_legalize_repairs 1
 set route_design_margin 30
 set route_setup_margin 0.4
 # The lane's shares left the spine's middle and the south-edge ports of the west column short of tracks
