@@ -105,8 +105,10 @@ set route_setup_margin 0.4
 # spine's nets in under the memory, and the router asked for no reduction on Metal5 (run 6).
 # With the LANE_MAP flops held at the spine's west end, 105 horizontal overflows on Metal3 and Metal5 were
 # left after 50 passes, in two columns a few gcells wide at the TFCI store and at the west end of the
-# parameter memory, so Metal3 gives up 10% of its tracks instead of 20% (run 24).
-set routing_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.05}
+# parameter memory, so Metal3 gives up 10% of its tracks instead of 20%. The hold repair's incremental
+# route then stopped on GRT-0232, asking for Metal4's 5% back, so Metal4 and TopMetal1 keep every track
+# (run 24).
+set routing_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
 # DETAILED ROUTE
 # Past the eighth pass the router's stubborn-tile passes run on one thread for up to half an hour each,
