@@ -399,3 +399,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 1 (GRT-0232)
      - not routed
      - not judged
+   * - `run 24 <run24_tfci_buffer.rst>`_
+     - drm_lane
+     - 2091044 (lane RTL), bench on 9218216
+     - make from an empty build folder at 163fe4b, sign-off at c06c12e; recorded sign-off PASS (29 checks), every figure equal to run 22
+     - +0.253
+     - 0.00
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 692,036
+   * - `run 24 <run24_tfci_buffer.rst>`_
+     - drm_top
+     - 9218216
+     - same make; route stage stopped on DPL-0036 (163fe4b) and GRT-0232 (a0a6134), ran through at acf8c7b; detailed route 1,201 violations after 8 passes; first ECO round stopped on DPL-0036 (54 cells)
+     - -2.55 after global route, -1.47 on the routed wires
+     - -17.0 after global route
+     - -0.35 on the routed wires
+     - 0
+     - 1,201 after detailed routing
+     - not judged

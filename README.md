@@ -20,49 +20,50 @@ the notes for chip integration are
 
 ## Status
 
-The RTL changed at commit 2091044 for three faults found at the ports
-(see RTL freeze), so the design is not signed off on its current RTL.
-Run 22 laid out both levels again (record: runs/run22_port_faults.rst), and run 23 rebuilt the lane from an empty folder with the same figures and placed the top on the RTL of d3424b6 (runs/run23_top_timing.rst):
+The top's RTL changed at commit 9218216 for two TFCI faults (see RTL
+freeze), so the top is not signed off on its current RTL. Run 24 started
+from an empty build folder at 163fe4b and went on at a0a6134 and acf8c7b
+(record: runs/run24_tfci_buffer.rst):
 
 * drm_lane gives SIGNOFF PASS in all four modes at both corners, in a
-  recorded run of its final stage `12_eco_timing` (setup +0.253 ns, hold
-  +0.063 ns, 29 checks), with its outline goal met and its utilization at
+  recorded run at c06c12e of its final stage `12_eco_timing` (setup
+  +0.253 ns, hold +0.063 ns, 29 checks), with the bench and mutant runs on
+  the current RTL and every figure equal to run 22's. Its utilization is
   54.0%, the top of its band.
-* drm_top is not signed off. Its first pass at 2091044 stopped in global
-  routing with 43,331 overflows (GRT-0116), because placement put 807 cells,
-  most of them the TFCI store, in the west column beside lane 2. The
-  column north of the spine now has the soft placement blockage that its
-  south part has had since run 5 (commit b7eb565). With it the top routes
-  globally without overflow, but the flow reads -1.25 ns of setup there,
-  on two registers that the TFCI binding added (the symbol input's
-  `next_user` and the scheduler's `overdue`).
+* drm_top is not signed off. With the `LANE_MAP` flops held beside the
+  symbol input, its placement reads -0.70 ns after the tree and its global
+  route has no overflow, but detailed routing leaves 1,201 violations after
+  its 8 passes (run 22: 96), the routed wires read -1.47 ns, and the first
+  ECO round stops on DPL-0036 with 54 cells that it cannot place at the
+  spine's west end, which the held flops, the symbol input and the TFCI
+  store now share.
 * The project's checks on the final data of both levels (flat timing,
   clock across the hierarchy, scan shift through 20 chains, MBIST from the
-  TAP, the four-state run, chains, scan hand-off, antenna deck) were not
-  run on run 22, since they need the top.
+  TAP, the four-state run, chains, scan hand-off, antenna deck) and the
+  hand-off were not run on the current RTL, since they need the top.
 
 Run 21 (RTL of ae12579) remains the last run in which both levels were
 signed off and the hand-off was written and read back. Its top figures are
 kept in the table below, marked as such.
 
-Lane figures are from run 22 and top and hierarchy figures from run 21,
-as each row says.
+Lane figures are from run 22 (run 24 repeats them) and top and hierarchy
+figures from run 21, as each row says.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bench runs on RTL | 12 of 12 | 12 of 12 pass (RTL of 2091044) | lane sign-off, run 22 |
+| bench runs on RTL | 12 of 12 | 12 of 12 pass (RTL of 9218216) | lane sign-off, run 24 |
 | frame period, 2,400 symbols, 8 segments | at most 680 cycles | 677, the worst over the equal split (646) and 13 uneven splits (633 to 677) | bench run `workload` (cases `workload`, `uneven_segments`, `alternating_splits`), run 22 |
 | MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist`, run 22 |
 | 8-cycle take-to-write bound | assertion holds | holds in every run | bench (review row R23) |
-| mutants caught, all modules (top / lane draw) | 85% | 96.7% / 86.7% | top: CI-level sign-off run at 15092b7; lane: sign-off, run 22 |
+| mutants caught, all modules (top / lane draw) | 85% | 93.3% / 86.7% | top: CI-level sign-off run at c06c12e; lane: sign-off, run 24 |
 | mutants caught, control logic (top / lane draw) | 70% | 85% / 100% | same |
-| coverage, lines / branches, top | 90% / 90% | 99.93% / 99.75% | CI-level sign-off run at 15092b7 |
-| coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | lane sign-off, run 22 |
+| coverage, lines / branches, top | 90% / 90% | 99.87% / 99.67% | CI-level sign-off run at c06c12e |
+| coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | lane sign-off, run 24 |
 | SRAMs | 18 | 18 (4 in each lane, 2 in the spine) | sign-off's macro check of both levels, runs 21 and 22 |
 | placed cells, lane / top | about 17,000 / about 12,000 | 37,790 (run 22) / 36,804 (run 21), over the estimate | sign-off's placement figures |
 | placed cells, whole hierarchy | about 80,000 | 185,296 in run 21 (36,804 + 4 x 37,123), over the estimate | same |
 | synthesized logic cells over the hierarchy (sign-off's `all_levels_cells`) | | 140,550 in run 21 (26,194 + 4 x 28,589); the lane has 29,009 in run 22 | top sign-off, lane sign-off |
-| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (29 checks, recorded run) | lane sign-off, run 22 |
+| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (29 checks, recorded run) | lane sign-off, run 24 (RTL of 9218216) |
 | lane die area | at most 1,925,000 um2 | 1,924,919 um2 (2,087.04 x 922.32 um) | lane sign-off, goal `die_area_um2`, run 22 |
 | lane setup / hold | 0 / 0 | +0.253 / +0.063 ns | same |
 | lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.958 ns / 0.503 ns | same |
@@ -96,7 +97,7 @@ as each row says.
 | hand-off views read back | every view read by its tool | pass (GDS, LEF, Liberty at three corners in two modes, netlists with the SDC of each mode) | `scripts/handoff_readback.py`, run 21 |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
-both levels in `runs/signoff.csv`: the lane's from run 22's recorded run,
+both levels in `runs/signoff.csv`: the lane's from run 22's recorded run (run 24's record wrote the same figures),
 the top's from run 21's.
 
 ## RTL freeze
@@ -117,6 +118,13 @@ bench cases, and both levels were laid out again after each change:
   a lane's next frame while the lane still sends the one before it
   (`alternating_splits`). The lane's scanned area rose from 560,927 to
   568,581 um2, and the top's fell from 535,515 to 534,444 um2.
+* At d3424b6 and 9218216 (runs 23 and 24), for the top alone. d3424b6
+  shortens two paths of the TFCI binding. 9218216 mends two faults
+  (design review rows R32 and R33): a frame that waits whole in the beat
+  buffer now meets its TFCI store entry two cycles after its last beat is
+  taken and keeps its outcome (`tfci_buffer_frames`), and the scheduler
+  counts a frame's wait in 25 bits, so every value of `TFCI_TIMEOUT` times
+  a frame out (`tfci_timeout_top` in `make counter-cases`).
 
 A later RTL change needs a reason from a report, a review row or a failing
 test. The die is 4,264.32 x 2,128.14 um (9.075 mm2, aspect 2.004), with
@@ -124,16 +132,24 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
 
 ## Open
 
-* drm_top is not signed off on the current RTL (d3424b6), and the project's
-  checks that read both levels' final data were not run on it. Commit
-  d3424b6 takes `next_user` from flops alone and splits the time-out
-  compare into two register stages; the bench logs are unchanged. Placed
-  again in run 23, the top reads -0.85 ns after its clock tree on the
-  symbol input's pop decision, whose `LANE_MAP` lookup sits beside the
-  register block 1.8 mm away. Holding the `LANE_MAP` flops near the symbol
-  input gave -0.75 ns, then on `scan_out` and the TFCI store's lookup
-  register (record: runs/run23_top_timing.rst). That hold is not in the
-  committed flow yet.
+* drm_top is not signed off on the current RTL (9218216), and the
+  project's checks that read both levels' final data were not run on it
+  (record: runs/run24_tfci_buffer.rst). The top's flow now holds the
+  `LANE_MAP` flops at the spine's west end during timing-driven placement,
+  Metal3 gives up 10% of its tracks and Metal4 none, and the route stage
+  legalizes the repair's buffers with the die-wide reach. The route stage's
+  worst paths are the scan ports timed in the functional mode
+  (`scan_out[17]` -2.57 ns, with a 0.93 pF stretch across the die) and the
+  merger's queue entries from the lane pins (about -1.5 ns). The first ECO
+  round cannot place 54 of its cells at the spine's west end.
+* The top's route stage depends on the thread count. At 6 threads the same
+  placed database routed without overflow and with -1.18 ns, at 12 threads
+  it stopped twice before the two fixes above. Trials at another thread
+  count than the release run's are only a guide.
+* `tfci_timeout_top` checks the time-out at the top of `TFCI_TIMEOUT` by
+  moving the scheduler's cycle counter on from a bench wrapper, so the 16.8
+  million cycles of waiting are not played, and the case stays out of the
+  sign-off bench, which may not reach inside the design.
 * The kit's antenna deck in the strict reading flagged one lane gate on
   run 21's GDS: the hold buffer `hold15014` at lane 1's pin `in_data[41]`,
   212.31 against 200 from Metal4 up, because the top's diode beside that
@@ -189,12 +205,12 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
   timing of run 17's top misses hold in shift by up to 0.165 ns on 44
   endpoints at the fast corner (`access_wdata` to `reg_wdata`), so it
   stays.
-* Mutant survivors without a test, in the draw of the RTL of 2091044: the
-  top's 25, 90, 93 and 97 (a CI-level sign-off run at 15092b7, 96.7% of
+* Mutant survivors without a test: the top's 25, 26, 90, 93 and 97 in the
+  draw of the RTL of 9218216 (a CI-level sign-off run at c06c12e, 93.3% of
   all and 85% of control mutants caught) and the lane's 9, 16, 26 and 27
-  (run 22). The check proves the top's 24 and 26 equivalent in that run,
-  while an earlier run at 5a50290 counted both as survivors (the reason was
-  not traced). For 24, a
+  (run 22's draw). The check proves the top's 24 equivalent in that run.
+  It proved 26 equivalent too at 15092b7, while runs at 5a50290 and c06c12e
+  count it as a survivor (the reason was not traced). For 24, a
   scratch miter of the original and the mutated channel demultiplexer,
   proved by induction in Yosys's SAT solver, shows that bit 0 of the
   quotient always ends with the last division step's value before anything
@@ -228,7 +244,8 @@ The test command, which CI runs on a clean checkout, is
     .ci/run
 
 It checks the generated test cases against the model, runs `signoff run
---only lock,design,bench,mutants,coverage` on both levels, takes the lane
+--only lock,design,bench,mutants,coverage` on both levels, plays the
+counter cases (`make counter-cases`), takes the lane
 through global placement and holds it to the floorplan and scan rules, and
 runs `signoff run --early` on the placed lane and on the top's synthesized
 netlist.
