@@ -324,9 +324,9 @@ We resolve in two places:
   was stale for one of them, so a later TFCI stays stored for the next
   frame.
 
-A TFCI taken at ``tfci_`` in cycle t + 1 or later therefore meets the frame
-directly, and one taken in cycle t or earlier reaches the frame through the
-store. The frame enters its lane queue in cycle S, the cycle after its last
+A TFCI taken at ``tfci_`` in cycle W - 1 or later therefore meets the frame
+directly, and one taken in cycle W - 2 or earlier reaches the frame through
+the store. The frame enters its lane queue in cycle S, the cycle after its last
 beat leaves the beat buffer, and S is W or later, so the frame brings its
 outcome along.
 
