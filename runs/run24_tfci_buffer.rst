@@ -208,6 +208,13 @@ Before and after
      - stopped on GRT-0116
      - stopped on DPL-0036
 
+A trial of the same round in a scratch folder, with its legalization
+reach widened from {200 100} um to the top's ``legal_displacement``,
+placed every cell (largest move 309 um) and repaired setup to -1.292 ns
+(``scan_out[17]``) with hold met, but its global route then stopped on
+GRT-0116 with 8,086 congested gcells listed, as run 22's first ECO round
+did. That change is not committed.
+
 What did not run
 ----------------
 

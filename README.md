@@ -141,7 +141,9 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
   worst paths are the scan ports timed in the functional mode
   (`scan_out[17]` -2.57 ns, with a 0.93 pF stretch across the die) and the
   merger's queue entries from the lane pins (about -1.5 ns). The first ECO
-  round cannot place 54 of its cells at the spine's west end.
+  round cannot place 54 of its cells at the spine's west end. With a wider
+  reach (a trial, not committed) it places them, but its global route then
+  stops on GRT-0116.
 * The top's route stage depends on the thread count. At 6 threads the same
   placed database routed without overflow and with -1.18 ns, at 12 threads
   it stopped twice before the two fixes above. Trials at another thread
