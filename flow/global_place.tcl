@@ -27,6 +27,77 @@ foreach {pattern x y} $held_cells {
         }
     }
 }
+
+# LANE PORT CHAINS
+# A net from a top port straight to a lane pin crosses the die. Repair buffered such nets on the straight
+# line over a lane, and legalization took the buffers up to 1 mm away, so the scan ports missed their
+# budget by up to 2.6 ns at global route (run 24). These nets get a chain of buffers along the spine and
+# the west column instead, held like the cells above.
+if {[info exists port_chain_spacing]} {
+    set block [ord::get_db_block]
+    set chain_master [[ord::get_db] findMaster $port_chain_buffer]
+    set chains 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne [[ord::get_db] findMaster $lane_master]} continue
+        set lane_pin [lindex $iterms 0]
+        set port_box [$bterm getBBox]
+        set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+        set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+        lassign [$lane_pin getAvgXY] found pin_x pin_y
+        set pin_x [ord::dbu_to_microns $pin_x]
+        set pin_y [ord::dbu_to_microns $pin_y]
+        if {abs($pin_x - $port_x) + abs($pin_y - $port_y) < $port_chain_min_length} continue
+
+        # Corners of the path from the lane pin to the port
+        set corners [list $pin_x $pin_y $pin_x $port_chain_track_y $port_chain_track_x $port_chain_track_y \
+            $port_chain_track_x $port_y]
+        set stops {}
+        set walked 0.0
+        set next_stop $port_chain_spacing
+        foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+            if {$x1 eq ""} break
+            set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            while {$next_stop <= $walked + $leg} {
+                set fraction [expr {($next_stop - $walked) / $leg}]
+                lappend stops [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+                set next_stop [expr {$next_stop + $port_chain_spacing}]
+            }
+            set walked [expr {$walked + $leg}]
+        }
+
+        # Stops are listed from the lane pin, so an input port's chain runs in reverse
+        set driven_by_port [expr {[$bterm getIoType] eq "INPUT"}]
+        if {$driven_by_port} {
+            set stops [lreverse $stops]
+            set load $lane_pin
+        } else {
+            set load $bterm
+        }
+        $load disconnect
+        set upstream $net
+        set index 0
+        foreach stop $stops {
+            set name "port_chain_${chains}_$index"
+            set buffer [odb::dbInst_create $block $chain_master $name]
+            $buffer setLocation [ord::microns_to_dbu [lindex $stop 0]] [ord::microns_to_dbu [lindex $stop 1]]
+            $buffer setPlacementStatus PLACED
+            set downstream [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $upstream
+            [$buffer findITerm X] connect $downstream
+            lappend held_insts $buffer
+            set upstream $downstream
+            incr index
+        }
+        $load connect $upstream
+        puts "port chain: [$bterm getName] through $index buffers"
+        incr chains
+    }
+    global_connect
+}
+
 if {[llength $held_insts] > 0} {
     detailed_placement -max_displacement $legal_displacement
     foreach inst $held_insts {
@@ -36,7 +107,17 @@ if {[llength $held_insts] > 0} {
 puts "held cells: [llength $held_insts]"
 
 # TIMING-DRIVEN PLACEMENT
+# Partial blockages hold the area's cell density down for this pass alone, so that later stages find room there.
+set sparse_blockages {}
+foreach {x0 y0 x1 y1 density} [expr {[info exists sparse_areas] ? $sparse_areas : {}}] {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]
+    $blockage setMaxDensity $density
+    lappend sparse_blockages $blockage
+}
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage $sparse_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 foreach inst $held_insts {
     $inst setPlacementStatus PLACED

@@ -40,6 +40,18 @@ set place_density 0.62
 # of the symbol input, and that path read -0.85 ns after the clock tree (run 23). They are held at the
 # west end of the spine, between the symbol input and the TFCS memory, while the pass runs.
 set held_cells {u_regs.lane_map* 650.0 990.0}
+# The lanes' scan ports run from the middle of the spine to the south-west corner, about 3.1 mm. The chain
+# keeps to the spine below the TFCS memory's keep-out and to the middle of the west column.
+set port_chain_buffer sg13g2_buf_4
+set port_chain_spacing 400.0
+set port_chain_min_length 1000.0
+set port_chain_track_x 30.0
+set port_chain_track_y 960.0
+# The TFCI store fills the spine's west end beside its ports. After the tree stage gave each of its 64
+# entry clocks a tree of its own, the first 500 um of the spine stood at 85 to 96% and the first ECO round
+# could not place 54 cells there (run 24). Timing-driven placement leaves 30% of those sites free, and the
+# trial after the tree read 57 to 74% there.
+set sparse_areas {0.0 922.32 560.0 1205.82 70.0}
 
 # LEGALIZATION
 # Timing repair in global placement buffers long wires across the lanes, where
@@ -55,7 +67,7 @@ set scan_unscanned {u_tap.* u_clock_controller.*}
 # CLOCK TREE
 # The trunk climbs the west column and runs along the spine to the four lane pins. The tree builder
 # counts the lanes' own insertion, from their timing views, in the balance.
-set clock_root_buffer sg13g2_buf_16
+set clock_root_buffer sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
