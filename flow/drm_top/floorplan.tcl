@@ -88,10 +88,11 @@ $column_blockage setSoft
 
 # North of the spine the column runs beside lane 2 and carries nothing of its own. Left open, it took
 # 807 cells in run 22, most of them the TFCI store and its buffers, and global routing overflowed over
-# lane 2 on the store's entry clock nets (43,331 overflows, GRT-0116), so it is kept out of as well.
-set north_blockage [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $spine_top] \
-    [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $die_height]]
-$north_blockage setSoft
+# lane 2 on the store's entry clock nets (43,331 overflows, GRT-0116). Legalization does not read a soft
+# blockage, and a trial of run 24's first ECO round with a die-wide reach overflowed over lane 2 beside
+# the column again (GRT-0116), so this blockage holds for legalization too.
+odb::dbBlockage_create $block 0 [ord::microns_to_dbu $spine_top] [ord::microns_to_dbu $west_column] \
+    [ord::microns_to_dbu $die_height]
 
 # PINS
 source flow/$level/pins.tcl
