@@ -193,7 +193,7 @@ if {!$converged} {
             lappend changed $inst
         }
     }
-    detailed_placement -max_displacement {200 100}
+    detailed_placement -max_displacement [expr {[info exists eco_displacement] ? $eco_displacement : {200 100}}]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED

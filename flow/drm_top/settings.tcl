@@ -143,3 +143,7 @@ set eco_port_buffer sg13g2_buf_16
 set eco_weak_buffer sg13g2_buf_8
 set eco_weak_slew 0.4
 set eco_weak_slack 0.3
+# Repair puts long-wire buffers on the straight line over a lane, up to 900 um from the nearest row, and
+# four of run 24's 54 cells that the first round could not place were such buffers. Legalization takes
+# each cell to the nearest free site, so the die-wide reach moves a cell far only where it must.
+set eco_displacement $legal_displacement
