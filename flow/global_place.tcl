@@ -107,17 +107,7 @@ if {[llength $held_insts] > 0} {
 puts "held cells: [llength $held_insts]"
 
 # TIMING-DRIVEN PLACEMENT
-# Partial blockages hold the area's cell density down for this pass alone, so that later stages find room there.
-set sparse_blockages {}
-foreach {x0 y0 x1 y1 density} [expr {[info exists sparse_areas] ? $sparse_areas : {}}] {
-    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]
-    $blockage setMaxDensity $density
-    lappend sparse_blockages $blockage
-}
 global_placement -timing_driven -routability_driven -density $place_density
-foreach blockage $sparse_blockages {
-    odb::dbBlockage_destroy $blockage
-}
 
 foreach inst $held_insts {
     $inst setPlacementStatus PLACED

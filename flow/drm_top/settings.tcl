@@ -47,12 +47,6 @@ set port_chain_spacing 400.0
 set port_chain_min_length 1000.0
 set port_chain_track_x 30.0
 set port_chain_track_y 960.0
-# The TFCI store fills the spine's west end beside its ports. After the tree stage the first 500 um of the
-# spine stood at 85 to 96%, detailed routing left 1,119 of its 1,201 violations there, and the first ECO
-# round could not place 54 cells there (run 24). Timing-driven placement keeps 15% of the sites of the first
-# 450 um free. With 30% kept free up to the TFCS memory, the store moved under the memory, the placed
-# wire length rose by 14% and global routing overflowed around the memory (run 25).
-set sparse_areas {0.0 922.32 450.0 1205.82 85.0}
 
 # LEGALIZATION
 # Timing repair in global placement buffers long wires across the lanes, where
