@@ -57,7 +57,7 @@ if {[info exists port_chain_spacing]} {
             $port_chain_track_x $port_y]
         set stops {}
         set walked 0.0
-        set next_stop $port_chain_spacing
+        set next_stop $port_chain_first
         foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
             if {$x1 eq ""} break
             set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]

@@ -42,8 +42,9 @@ set place_density 0.62
 set held_cells {u_regs.lane_map* 650.0 990.0}
 # The lanes' scan ports run from the middle of the spine to the south-west corner, about 3.1 mm. The chain
 # keeps to the spine below the TFCS memory's keep-out and to the middle of the west column.
-set port_chain_buffer sg13g2_buf_4
-set port_chain_spacing 400.0
+set port_chain_buffer sg13g2_buf_16
+set port_chain_first 50.0
+set port_chain_spacing 800.0
 set port_chain_min_length 1000.0
 set port_chain_track_x 30.0
 set port_chain_track_y 960.0
