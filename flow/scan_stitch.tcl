@@ -125,6 +125,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set start $end
 }
 
+# CHAIN TAILS
+# Each chain ends on the free register nearest its scan_out pin, so that the port's path leaves from
+# beside the pin. Cut in placement order, the lane's chains ended up to 2 mm from their pins, and the
+# top's scan ports, timed against the core clock outside shift, missed by up to 1.3 ns (run 25).
+set taken {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set tail ""
+    foreach inst $order {
+        set name [$inst getName]
+        if {[dict exists $second_stage $name] || $name in $followers || $name in $taken} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$tail eq "" || $distance < $nearest} {
+            set tail $inst
+            set nearest $distance
+        }
+    }
+    lappend taken [$tail getName]
+    set chains [lmap members $chains {lsearch -all -inline -not -exact $members $tail}]
+    lset chains $chain [concat [lindex $chains $chain] [list $tail]]
+}
+
 # STITCHING
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latch_master [$db findMaster sg13g2_dllrq_1]
