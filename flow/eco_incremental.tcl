@@ -290,7 +290,11 @@ if {!$converged} {
     foreach {layer adjustment} $routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -congestion_iterations 50 -congestion_report_file $build/reports/${to}_congestion.rpt
+    set global_args [list -congestion_iterations 50 -congestion_report_file $build/reports/${to}_congestion.rpt]
+    if {[info exists eco_allow_congestion] && $eco_allow_congestion} {
+        lappend global_args -allow_congestion
+    }
+    global_route {*}$global_args
 
     dict for {name guides} $kept_guides {
         set net [$block findNet $name]

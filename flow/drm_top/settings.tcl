@@ -143,3 +143,8 @@ set eco_weak_slack 0.3
 # four of run 24's 54 cells that the first round could not place were such buffers. Legalization takes
 # each cell to the nearest free site, so the die-wide reach moves a cell far only where it must.
 set eco_displacement $legal_displacement
+# The round routes every net globally again, around the kept wires' guides. Run 25's first round left 105
+# gcells over capacity by one or two tracks, 43 of them over a lane beside the spine, where the route stage
+# had none. The detailed router takes such guides as a hint, and the round's own routing violations are
+# routed again by the next round, so the global route may end congested.
+set eco_allow_congestion 1
