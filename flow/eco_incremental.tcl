@@ -317,6 +317,15 @@ if {!$converged} {
 
     # ANTENNAS
     # Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so repair rounds follow.
+    # The repair names its diodes ANTENNA_<n> counting up from the first free number, and a name in use
+    # leaves it without an instance. The port buffer on tfci_valid took one diode away in run 25's first
+    # round, and the repair then crashed in its diode placement (signal 11). The diodes of earlier stages
+    # therefore take the round's prefix first.
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+            $inst rename "${name_prefix}_diode_$number"
+        }
+    }
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         repair_antennas -ratio_margin 10
         detailed_route {*}$route_args

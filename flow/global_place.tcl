@@ -32,8 +32,9 @@ foreach {pattern x y} $held_cells {
 # A net from a top port straight to a lane pin crosses the die. Repair buffered such nets on the straight
 # line over a lane, and legalization took the buffers up to 1 mm away, so the scan ports missed their
 # budget by up to 2.6 ns at global route (run 24). These nets get a chain of buffers along the spine and
-# the west column instead, held like the cells above. Repair may not take a chain apart, because the setup
-# repair of a trial removed the buffers and left the wire across the die again.
+# the west column instead, held like the cells above. Repair may not remove or resize a chain's buffers,
+# because the setup repair of a trial removed them and left the wire across the die again. Their nets
+# stay open to antenna diodes.
 if {[info exists port_chain_spacing]} {
     set block [ord::get_db_block]
     set chain_master [[ord::get_db] findMaster $port_chain_buffer]
@@ -94,9 +95,6 @@ if {[info exists port_chain_spacing]} {
             incr index
         }
         $load connect $upstream
-        foreach buffer [lrange $held_insts end-[expr {$index - 1}] end-1] {
-            [[$buffer findITerm X] getNet] setDoNotTouch 1
-        }
         puts "port chain: [$bterm getName] through $index buffers"
         incr chains
     }
