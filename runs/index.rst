@@ -419,3 +419,33 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 1,201 after detailed routing
      - not judged
+   * - `run 25 <run25_west_end.rst>`_
+     - drm_lane
+     - 2091044 (lane RTL), bench on 9218216
+     - make from an empty build folder at 18abd51, sign-off at 10e0908; recorded sign-off PASS (29 checks), every figure equal to run 22
+     - +0.253
+     - 0.00
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 692,036
+   * - `run 25 <run25_west_end.rst>`_
+     - drm_top
+     - 9218216
+     - same make, top restarted at a8decea, 2a02bcc and f040e1f; detailed route 573 violations after 8 passes; first ECO round (run again at bed7978) crashed in its antenna repair
+     - -1.28 after global route, -1.96 on the routed wires
+     - -2.90 after global route
+     - -0.62 on the routed wires
+     - 0
+     - 573 after detailed routing
+     - not judged
+   * - `run 25 <run25_west_end.rst>`_
+     - drm_lane
+     - 2091044 (lane RTL), chain ends at d0bf89e
+     - trial from the placed lane of the release, sign-off PASS (30 checks, not recorded)
+     - +0.150
+     - 0.00
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 691,730

@@ -21,22 +21,25 @@ the notes for chip integration are
 ## Status
 
 The top's RTL changed at commit 9218216 for two TFCI faults (see RTL
-freeze), so the top is not signed off on its current RTL. Run 24 started
-from an empty build folder at 163fe4b and went on at a0a6134 and acf8c7b
-(record: runs/run24_tfci_buffer.rst):
+freeze), so the top is not signed off on its current RTL. Run 25 started
+from an empty build folder at 18abd51 and changed the top's flow while the
+lane went through its stages (record: runs/run25_west_end.rst):
 
 * drm_lane gives SIGNOFF PASS in all four modes at both corners, in a
-  recorded run at c06c12e of its final stage `12_eco_timing` (setup
-  +0.253 ns, hold +0.063 ns, 29 checks), with the bench and mutant runs on
-  the current RTL and every figure equal to run 22's. Its utilization is
-  54.0%, the top of its band.
-* drm_top is not signed off. With the `LANE_MAP` flops held beside the
-  symbol input, its placement reads -0.70 ns after the tree and its global
-  route has no overflow, but detailed routing leaves 1,201 violations after
-  its 8 passes (run 22: 96), the routed wires read -1.47 ns, and the first
-  ECO round stops on DPL-0036 with 54 cells that it cannot place at the
-  spine's west end, which the held flops, the symbol input and the TFCI
-  store now share.
+  recorded run at 10e0908 of its final stage `12_eco_timing` (setup
+  +0.253 ns, hold +0.063 ns, 29 checks), with every figure equal to run
+  22's. Its utilization is 54.0%, the top of its band. Stitching now ends
+  each chain on the register nearest its `scan_out` pin (d0bf89e); a lane
+  trial with that change also gives SIGNOFF PASS (setup +0.150 ns, hold
+  +0.070 ns, not recorded), but the release's lane is still that of
+  18abd51.
+* drm_top is not signed off. The release's top routed globally without
+  overflow at -1.28 ns, with only the lanes' `scan_out[1]` ports failing,
+  and detailed routing left 573 violations (run 24: 1,201). Its first ECO
+  round placed every cell and routed to 5 violations, then crashed in the
+  antenna repair, which 9614933 mends. A top trial on the lane trial's
+  views, with the new chain ends and stronger port chains, routed globally
+  without overflow at +0.38 ns.
 * The project's checks on the final data of both levels (flat timing,
   clock across the hierarchy, scan shift through 20 chains, MBIST from the
   TAP, the four-state run, chains, scan hand-off, antenna deck) and the
@@ -46,12 +49,12 @@ Run 21 (RTL of ae12579) remains the last run in which both levels were
 signed off and the hand-off was written and read back. Its top figures are
 kept in the table below, marked as such.
 
-Lane figures are from run 22 (run 24 repeats them) and top and hierarchy
-figures from run 21, as each row says.
+Lane figures are from run 22 (runs 24 and 25 repeat them) and top and
+hierarchy figures from run 21, as each row says.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bench runs on RTL | 12 of 12 | 12 of 12 pass (RTL of 9218216) | lane sign-off, run 24 |
+| bench runs on RTL | 12 of 12 | 12 of 12 pass (RTL of 9218216) | lane sign-off, run 25 |
 | frame period, 2,400 symbols, 8 segments | at most 680 cycles | 677, the worst over the equal split (646) and 13 uneven splits (633 to 677) | bench run `workload` (cases `workload`, `uneven_segments`, `alternating_splits`), run 22 |
 | MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist`, run 22 |
 | 8-cycle take-to-write bound | assertion holds | holds in every run | bench (review row R23) |
@@ -63,7 +66,7 @@ figures from run 21, as each row says.
 | placed cells, lane / top | about 17,000 / about 12,000 | 37,790 (run 22) / 36,804 (run 21), over the estimate | sign-off's placement figures |
 | placed cells, whole hierarchy | about 80,000 | 185,296 in run 21 (36,804 + 4 x 37,123), over the estimate | same |
 | synthesized logic cells over the hierarchy (sign-off's `all_levels_cells`) | | 140,550 in run 21 (26,194 + 4 x 28,589); the lane has 29,009 in run 22 | top sign-off, lane sign-off |
-| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (29 checks, recorded run) | lane sign-off, run 24 (RTL of 9218216) |
+| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (29 checks, recorded run) | lane sign-off, run 25 (RTL of 9218216) |
 | lane die area | at most 1,925,000 um2 | 1,924,919 um2 (2,087.04 x 922.32 um) | lane sign-off, goal `die_area_um2`, run 22 |
 | lane setup / hold | 0 / 0 | +0.253 / +0.063 ns | same |
 | lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.958 ns / 0.503 ns | same |
@@ -97,7 +100,7 @@ figures from run 21, as each row says.
 | hand-off views read back | every view read by its tool | pass (GDS, LEF, Liberty at three corners in two modes, netlists with the SDC of each mode) | `scripts/handoff_readback.py`, run 21 |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
-both levels in `runs/signoff.csv`: the lane's from run 22's recorded run (run 24's record wrote the same figures),
+both levels in `runs/signoff.csv`: the lane's from run 22's recorded run (the records of runs 24 and 25 wrote the same figures),
 the top's from run 21's.
 
 ## RTL freeze
@@ -134,20 +137,15 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
 
 * drm_top is not signed off on the current RTL (9218216), and the
   project's checks that read both levels' final data were not run on it
-  (record: runs/run24_tfci_buffer.rst). The top's flow now holds the
-  `LANE_MAP` flops at the spine's west end during timing-driven placement,
-  Metal3 gives up 10% of its tracks and Metal4 none, and the route stage
-  legalizes the repair's buffers with the die-wide reach. The route stage's
-  worst paths are the scan ports timed in the functional mode
-  (`scan_out[17]` -2.57 ns, with a 0.93 pF stretch across the die) and the
-  merger's queue entries from the lane pins (about -1.5 ns). The first ECO
-  round cannot place 54 of its cells at the spine's west end. With a wider
-  reach (a trial, not committed) it places them, but its global route then
-  stops on GRT-0116.
-* The top's route stage depends on the thread count. At 6 threads the same
-  placed database routed without overflow and with -1.18 ns, at 12 threads
-  it stopped twice before the two fixes above. Trials at another thread
-  count than the release run's are only a guide.
+  (record: runs/run25_west_end.rst). The flow changes of run 25 (tree
+  buffers, port chains, chain ends, ECO reach, congested ECO routes and
+  diode names) have not yet run together from an empty build folder, and
+  no ECO round of the top has finished on them.
+* The spine's first 500 um stay at 77 to 88% after the tree stage. Two
+  partial blockages during placement made room there but drew the TFCI
+  store under the TFCS memory and broke the global route, so none is kept.
+* The top's route stage depends on the thread count. Trials at another
+  thread count than the release run's are only a guide.
 * `tfci_timeout_top` checks the time-out at the top of `TFCI_TIMEOUT` by
   moving the scheduler's cycle counter on from a bench wrapper, so the 16.8
   million cycles of waiting are not played, and the case stays out of the
