@@ -174,8 +174,11 @@ at 12 threads, in a scratch clone, and signed off without recording:
    SIGNOFF PASS drm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Its figures: setup +0.150 ns, hold +0.070 ns, 691,730 um2 of cells and
-50.68 mW at the MBIST load. Chain lengths are 1,424 to 1,428. The project's
-scan shift simulation and chain checks were not run on it.
+50.68 mW at the MBIST load. On its final database the lane's own scan
+shift simulation passes (``make scan-sim-lane``: four chains of 1,424 to
+1,428 shift in 1,684 cycles), and the floorplan check passes at 53.9%
+utilization. The chain check, which needs both levels' final netlists, was
+not run.
 
 Top trial on the new lane views
 -------------------------------
