@@ -449,3 +449,13 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 0
      - 691,730
+   * - `run 25 <run25_west_end.rst>`_
+     - drm_top
+     - 9218216
+     - trial at bed7978 on the lane trial's views; detailed route 928 violations after 8 passes; first ECO round stopped in its repair
+     - +0.38 after global route, +0.348 in the first ECO round before its repair
+     - 0.00 after global route
+     - -0.112 in the first ECO round
+     - 0
+     - 928 after detailed routing
+     - not judged

@@ -209,6 +209,22 @@ the lane views of the lane trial:
      - -2.57 ns
      - -1.31 ns
      - arrival 6.14 ns, lane pin at 4.90 ns
+   * - detailed route violations after 8 passes
+     - 1,201
+     - 573
+     - 928
+
+The trial's detailed route left 928 violations after its 8 passes, 906 of
+them in the spine's first 500 um, where the TFCI store still stands at 77
+to 88%. Its first ECO round read -1.54 ns on the extracted wires as loaded, and
+after its clock trim and buffers, ahead of its repair:
+
+.. code-block:: text
+
+   11_eco: setup 0.348 ns, hold -0.112 ns, 55 electrical, 928 routing and 135 antenna violations, repaired
+
+The round was stopped in its repair with the session's end, and its
+worst paths were not read.
 
 ECO round
 ---------

@@ -39,7 +39,9 @@ lane went through its stages (record: runs/run25_west_end.rst):
   round placed every cell and routed to 5 violations, then crashed in the
   antenna repair, which 9614933 mends. A top trial on the lane trial's
   views, with the new chain ends and stronger port chains, routed globally
-  without overflow at +0.38 ns.
+  without overflow at +0.38 ns, left 928 routing violations (906 of them in
+  the spine's first 500 um), and read +0.348 ns and hold -0.112 ns in its
+  first ECO round before that round's repair, which did not finish.
 * The project's checks on the final data of both levels (flat timing,
   clock across the hierarchy, scan shift through 20 chains, MBIST from the
   TAP, the four-state run, chains, scan hand-off, antenna deck) and the
@@ -141,7 +143,8 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
   buffers, port chains, chain ends, ECO reach, congested ECO routes and
   diode names) have not yet run together from an empty build folder, and
   no ECO round of the top has finished on them.
-* The spine's first 500 um stay at 77 to 88% after the tree stage. Two
+* The spine's first 500 um stay at 77 to 88% after the tree stage, and
+  most routing violations left by detailed routing lie there. Two
   partial blockages during placement made room there but drew the TFCI
   store under the TFCS memory and broke the global route, so none is kept.
 * The top's route stage depends on the thread count. Trials at another
