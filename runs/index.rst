@@ -452,7 +452,7 @@ built. Area is the standard-cell area of the scanned netlist.
    * - `run 25 <run25_west_end.rst>`_
      - drm_top
      - 9218216
-     - trial at bed7978 on the lane trial's views; detailed route 928 violations after 8 passes; first ECO round stopped in its repair
+     - trial at bed7978 on the lane trial's views; detailed route 928 violations after 8 passes; first ECO round placed every cell and reached 28 routing violations when the session ended
      - +0.38 after global route, +0.348 in the first ECO round before its repair
      - 0.00 after global route
      - -0.112 in the first ECO round

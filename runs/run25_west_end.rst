@@ -223,8 +223,12 @@ after its clock trim and buffers, ahead of its repair:
 
    11_eco: setup 0.348 ns, hold -0.112 ns, 55 electrical, 928 routing and 135 antenna violations, repaired
 
-The round was stopped in its repair with the session's end, and its
-worst paths were not read.
+Its repair added 106 buffers for slew and capacitance and 40 hold buffers
+(hold then +0.052 ns), legalized 1,843 new, resized or moved cells (largest
+move 538 um), routed globally without stopping, and took its detailed route
+from 22,275 to 28 violations by the sixth pass. The session ended there, so
+the round's antenna repair, its database and the later rounds were not
+reached, and its worst paths were not read.
 
 ECO round
 ---------

@@ -41,7 +41,8 @@ lane went through its stages (record: runs/run25_west_end.rst):
   views, with the new chain ends and stronger port chains, routed globally
   without overflow at +0.38 ns, left 928 routing violations (906 of them in
   the spine's first 500 um), and read +0.348 ns and hold -0.112 ns in its
-  first ECO round before that round's repair, which did not finish.
+  first ECO round before that round's repair. That round placed every cell
+  and had routed to 28 violations when the session ended.
 * The project's checks on the final data of both levels (flat timing,
   clock across the hierarchy, scan shift through 20 chains, MBIST from the
   TAP, the four-state run, chains, scan hand-off, antenna deck) and the
