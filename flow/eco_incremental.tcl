@@ -48,6 +48,21 @@ foreach entry [lrange $clock_pins 0 4] {
     puts "$to: clock pin slew [lindex $entry 1] ns at [lindex $entry 0]"
 }
 
+# DIODE NAMES
+# The antenna repair names its diodes ANTENNA_<n> counting up from the first free number, and a name in
+# use leaves it without an instance. The port buffer on tfci_valid took one diode away in run 25's first
+# round, and the repair then crashed in its diode placement (signal 11). The diodes of earlier stages
+# therefore take the round's prefix first, after the parasitics under their old names are read and
+# before the first detailed route. The router keeps its copy of the design from one call to the next,
+# and renamed after it, run 26's lane round lost the access points of six diodes (DRT-1231).
+set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing 13_eco_nets eco_nets 14_eco_electrical eco_electrical \
+    15_eco_shift eco_shift 16_eco_check eco_check} $to]
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+        $inst rename "${name_prefix}_diode_$number"
+    }
+}
+
 # CELL STATE
 # Pin swaps keep a cell's master and place, so its connections count too.
 remove_fillers
@@ -69,9 +84,7 @@ proc placement_signature {} {
 set before [placement_signature]
 
 # CLOCK AND PIN BUFFERS
-# Each round names its new cells apart.
-set name_prefix [dict get {11_eco eco 12_eco_timing eco_timing 13_eco_nets eco_nets 14_eco_electrical eco_electrical \
-    15_eco_shift eco_shift 16_eco_check eco_check} $to]
+# Each round names its new cells apart, by the prefix above.
 # The trim reads the core clock, which reaches the top's registers in the functional mode alone.
 if {$mode eq "func"} {
     if {[file exists flow/$level/clock_trim.tcl]} {
@@ -317,15 +330,6 @@ if {!$converged} {
 
     # ANTENNAS
     # Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so repair rounds follow.
-    # The repair names its diodes ANTENNA_<n> counting up from the first free number, and a name in use
-    # leaves it without an instance. The port buffer on tfci_valid took one diode away in run 25's first
-    # round, and the repair then crashed in its diode placement (signal 11). The diodes of earlier stages
-    # therefore take the round's prefix first.
-    foreach inst [$block getInsts] {
-        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
-            $inst rename "${name_prefix}_diode_$number"
-        }
-    }
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         repair_antennas -ratio_margin 10
         detailed_route {*}$route_args
