@@ -20,19 +20,19 @@ drm_lane,bench_mbist_cycles,5131
 drm_lane,bench_mbist_end_ns,61521
 drm_lane,bench_mbist_start_ns,13752
 drm_lane,bench_uneven_frame_cycles,677
-drm_lane,cell_area_um2,692036
+drm_lane,cell_area_um2,691735
 drm_lane,core_area_um2,1.88378e+06
 drm_lane,die_area_um2,1.92492e+06
 drm_lane,excepted_endpoints,22844
 drm_lane,exceptions,16
-drm_lane,hold_slack_ns,0.063468
+drm_lane,hold_slack_ns,0.07014
 drm_lane,max_delays_ns,48.51
 drm_lane,period_ns,8.51
-drm_lane,power_mw,50.6828
-drm_lane,setup_slack_ns,0.252926
+drm_lane,power_mw,50.6827
+drm_lane,setup_slack_ns,0.150231
 drm_lane,synth_cells,36265
-drm_lane,timed_endpoints,72350
-drm_lane,wire_length_um,2.15604e+06
+drm_lane,timed_endpoints,72354
+drm_lane,wire_length_um,2.15502e+06
 drm_top,bench_frame_cycles,648
 drm_top,bench_frame_cycles_split0,675
 drm_top,bench_frame_cycles_split1,660
