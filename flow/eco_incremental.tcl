@@ -304,8 +304,10 @@ if {!$converged} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set global_args [list -congestion_iterations 50 -congestion_report_file $build/reports/${to}_congestion.rpt]
+    set antenna_args [list -ratio_margin 10]
     if {[info exists eco_allow_congestion] && $eco_allow_congestion} {
         lappend global_args -allow_congestion
+        lappend antenna_args -allow_congestion
     }
     global_route {*}$global_args
 
@@ -329,9 +331,11 @@ if {!$converged} {
     detailed_route {*}$route_args
 
     # ANTENNAS
-    # Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so repair rounds follow.
+    # Run 12's routes of the cleared nets broke the antenna rule on 32 nets, so repair rounds follow. The
+    # repair routes its nets again globally, and where the round's global route may end congested, so may
+    # the repair's, or the detailed router refuses the congested guides (DRT-0352, run 26's trial top).
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-        repair_antennas -ratio_margin 10
+        repair_antennas {*}$antenna_args
         detailed_route {*}$route_args
     }
 } else {
