@@ -63,6 +63,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SUPPLY PINS OF HELD CELLS
+# global_connect passes over do-not-touch cells (ODB-0383). Run 26's release held the lane port chains'
+# buffers before their supply pins were joined, and its first round left them open, so every round joins
+# them first.
+set held_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $held_insts {
+    $inst setDoNotTouch 1
+}
+puts "$to: supply pins of [llength $held_insts] do-not-touch cells joined"
+
 # CELL STATE
 # Pin swaps keep a cell's master and place, so its connections count too.
 remove_fillers

@@ -39,6 +39,7 @@ if {[info exists port_chain_spacing]} {
     set block [ord::get_db_block]
     set chain_master [[ord::get_db] findMaster $port_chain_buffer]
     set chains 0
+    set chain_insts {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} continue
@@ -89,8 +90,8 @@ if {[info exists port_chain_spacing]} {
             set downstream [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm A] connect $upstream
             [$buffer findITerm X] connect $downstream
-            $buffer setDoNotTouch 1
             lappend held_insts $buffer
+            lappend chain_insts $buffer
             set upstream $downstream
             incr index
         }
@@ -98,7 +99,12 @@ if {[info exists port_chain_spacing]} {
         puts "port chain: [$bterm getName] through $index buffers"
         incr chains
     }
+
+    # global_connect passes over cells that are already do-not-touch (ODB-0383)
     global_connect
+    foreach buffer $chain_insts {
+        $buffer setDoNotTouch 1
+    }
 }
 
 if {[llength $held_insts] > 0} {
