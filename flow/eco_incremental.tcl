@@ -268,7 +268,14 @@ if {!$converged} {
     puts "$to: $pins_only cells kept their master and place, with only their changed pins' nets routed again"
 
     # The route before this one stopped with violations that its last passes did not move (38 on 21 nets
-    # after run 11's ECO), so the nets that they name are routed again too.
+    # after run 11's ECO), so the nets that they name are routed again too. Where the global route may
+    # end congested, a clock net among them whose pins are unchanged keeps its guides. In run 26's first
+    # top round the trunk net clock_trunk_net_2, 640 um long and named by one short to VDD, was routed
+    # again through the west column and along the south edge, and every register of the top clocked
+    # 2.76 ns later.
+    set keep_clock_guides [expr {[info exists eco_allow_congestion] && $eco_allow_congestion}]
+    set cell_nets $touched
+    set guided_clock_nets {}
     set report [open $build/reports/$previous_drc]
     foreach line [split [read $report] "\n"] {
         if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
@@ -284,9 +291,13 @@ if {!$converged} {
             if {[$net getSigType] in {SIGNAL CLOCK}} {
                 dict set touched [$net getName] $net
             }
+            if {$keep_clock_guides && [$net getSigType] eq "CLOCK" && ![dict exists $cell_nets [$net getName]]} {
+                dict set guided_clock_nets [$net getName] $net
+            }
         }
     }
     close $report
+    puts "$to: [dict size $guided_clock_nets] clock nets routed again on their own guides"
 
     set cleared 0
     dict for {name net} $touched {
@@ -298,11 +309,11 @@ if {!$converged} {
     puts "$to: [llength $changed] cells new, resized or moved, $cleared nets routed again"
 
     # GUIDES
-    # The new global route serves the cleared nets alone. Every kept net gets back the guides that its
-    # wires were routed on.
+    # The new global route serves the cleared nets alone. Every kept net, and every clock net above,
+    # gets back the guides that its wires were routed on.
     set kept_guides [dict create]
     foreach net [$block getNets] {
-        if {[dict exists $touched [$net getName]]} continue
+        if {[dict exists $touched [$net getName]] && ![dict exists $guided_clock_nets [$net getName]]} continue
         set guides {}
         foreach guide [$net getGuides] {
             lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
