@@ -459,3 +459,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 928 after detailed routing
      - not judged
+   * - `run 26 <run26_release.rst>`_
+     - drm_lane
+     - 2091044 (lane RTL), bench on 9218216
+     - make from an empty build folder at 194de18, second ECO round again at fec55f9; recorded sign-off PASS (29 checks)
+     - +0.150
+     - 0.00
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 691,735
+   * - `run 26 <run26_release.rst>`_
+     - drm_top
+     - 9218216
+     - same make; detailed route 928 violations after 8 passes; first ECO round routed to 22 violations with the clock trunk detoured (-5.49 ns at the second round's start); first round started again at fbfd044
+     - +0.38 after global route, -5.49 at the second ECO round's start
+     - 0.00 after global route
+     - -0.45 at the second ECO round's start
+     - 0
+     - 928 after detailed routing, 22 after the first ECO round
+     - not judged

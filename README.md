@@ -21,28 +21,26 @@ the notes for chip integration are
 ## Status
 
 The top's RTL changed at commit 9218216 for two TFCI faults (see RTL
-freeze), so the top is not signed off on its current RTL. Run 25 started
-from an empty build folder at 18abd51 and changed the top's flow while the
-lane went through its stages (record: runs/run25_west_end.rst):
+freeze), so the top is not signed off on its current RTL. Run 26 started
+`make signoff` from an empty build folder at 194de18 and changed the ECO
+rounds while it ran (record: runs/run26_release.rst):
 
 * drm_lane gives SIGNOFF PASS in all four modes at both corners, in a
-  recorded run at 10e0908 of its final stage `12_eco_timing` (setup
-  +0.253 ns, hold +0.063 ns, 29 checks), with every figure equal to run
-  22's. Its utilization is 54.0%, the top of its band. Stitching now ends
-  each chain on the register nearest its `scan_out` pin (d0bf89e); a lane
-  trial with that change also gives SIGNOFF PASS (setup +0.150 ns, hold
-  +0.070 ns, not recorded), but the release's lane is still that of
-  18abd51.
-* drm_top is not signed off. The release's top routed globally without
-  overflow at -1.28 ns, with only the lanes' `scan_out[1]` ports failing,
-  and detailed routing left 573 violations (run 24: 1,201). Its first ECO
-  round placed every cell and routed to 5 violations, then crashed in the
-  antenna repair, which 9614933 mends. A top trial on the lane trial's
-  views, with the new chain ends and stronger port chains, routed globally
-  without overflow at +0.38 ns, left 928 routing violations (906 of them in
-  the spine's first 500 um), and read +0.348 ns and hold -0.112 ns in its
-  first ECO round before that round's repair. That round placed every cell
-  and had routed to 28 violations when the session ended.
+  recorded run at fec55f9 of its final stage `12_eco_timing` (setup
+  +0.150 ns, hold +0.070 ns, 29 checks), with each chain ending on the
+  register nearest its `scan_out` pin.
+* drm_top is not signed off. Its route stage repeated run 25's top trial
+  (+0.38 ns without overflow at global route, 928 violations after
+  detailed routing). Its first ECO round routed to 22 violations, but its
+  congested global route sent the clock trunk net `clock_trunk_net_2`
+  along the die's south edge, and the second round read -5.49 ns with
+  every top register clocked 2.5 ns late. The first round was started
+  again with a change that keeps such a clock net on its own guides
+  (fbfd044), and had not finished when the session's work was landed.
+* Three faults of the ECO rounds were found and mended on the way: diodes
+  renamed between two detailed routes of a session (DRT-1231), an antenna
+  repair refused as congested (DRT-0352), and 144 port chain buffers with
+  open supply pins (ODB-0383).
 * The project's checks on the final data of both levels (flat timing,
   clock across the hierarchy, scan shift through 20 chains, MBIST from the
   TAP, the four-state run, chains, scan hand-off, antenna deck) and the
@@ -52,29 +50,30 @@ Run 21 (RTL of ae12579) remains the last run in which both levels were
 signed off and the hand-off was written and read back. Its top figures are
 kept in the table below, marked as such.
 
-Lane figures are from run 22 (runs 24 and 25 repeat them) and top and
-hierarchy figures from run 21, as each row says.
+Lane figures are from run 26's recorded lane sign-off where a row names
+run 26, from run 22 otherwise, and top and hierarchy figures from run 21,
+as each row says.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bench runs on RTL | 12 of 12 | 12 of 12 pass (RTL of 9218216) | lane sign-off, run 25 |
+| bench runs on RTL | 12 of 12 | 12 of 12 pass (RTL of 9218216) | lane sign-off, run 26 |
 | frame period, 2,400 symbols, 8 segments | at most 680 cycles | 677, the worst over the equal split (646) and 13 uneven splits (633 to 677) | bench run `workload` (cases `workload`, `uneven_segments`, `alternating_splits`), run 22 |
 | MBIST, all 18 macros, from the TAP | under 8,000 cycles | 5,131 (RTL) | bench run `mbist`, run 22 |
 | 8-cycle take-to-write bound | assertion holds | holds in every run | bench (review row R23) |
-| mutants caught, all modules (top / lane draw) | 85% | 93.3% / 86.7% | top: CI-level sign-off run at c06c12e; lane: sign-off, run 24 |
+| mutants caught, all modules (top / lane draw) | 85% | 93.3% / 86.7% | top: CI-level sign-off run at c06c12e; lane: sign-off, run 26 |
 | mutants caught, control logic (top / lane draw) | 70% | 85% / 100% | same |
 | coverage, lines / branches, top | 90% / 90% | 99.87% / 99.67% | CI-level sign-off run at c06c12e |
-| coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | lane sign-off, run 24 |
+| coverage, lines / branches, lane | 90% / 90% | 99.86% / 99.61% | lane sign-off, run 26 |
 | SRAMs | 18 | 18 (4 in each lane, 2 in the spine) | sign-off's macro check of both levels, runs 21 and 22 |
-| placed cells, lane / top | about 17,000 / about 12,000 | 37,790 (run 22) / 36,804 (run 21), over the estimate | sign-off's placement figures |
+| placed cells, lane / top | about 17,000 / about 12,000 | 37,771 (run 26) / 36,804 (run 21), over the estimate | sign-off's placement figures |
 | placed cells, whole hierarchy | about 80,000 | 185,296 in run 21 (36,804 + 4 x 37,123), over the estimate | same |
 | synthesized logic cells over the hierarchy (sign-off's `all_levels_cells`) | | 140,550 in run 21 (26,194 + 4 x 28,589); the lane has 29,009 in run 22 | top sign-off, lane sign-off |
-| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (29 checks, recorded run) | lane sign-off, run 25 (RTL of 9218216) |
+| lane sign-off, four modes, both corners | SIGNOFF PASS | PASS (29 checks, recorded run) | lane sign-off, run 26 (RTL of 9218216) |
 | lane die area | at most 1,925,000 um2 | 1,924,919 um2 (2,087.04 x 922.32 um) | lane sign-off, goal `die_area_um2`, run 22 |
-| lane setup / hold | 0 / 0 | +0.253 / +0.063 ns | same |
-| lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.958 ns / 0.503 ns | same |
-| lane power, MBIST / full-load window | | 50.68 mW / 45.39 mW | lane sign-off and its workload run, run 22 |
-| lane IR drop at the MBIST load | 0.5% of the 2% | 0.045% | lane sign-off, run 22 |
+| lane setup / hold | 0 / 0 | +0.150 / +0.070 ns | lane sign-off, run 26 |
+| lane clock insertion / skew, slow corner | 2.1 ns / 0.3 ns planned | 1.961 ns / 0.563 ns | same |
+| lane power, MBIST / full-load window | | 50.68 mW (run 26) / 45.39 mW (run 22) | lane sign-off and its workload run |
+| lane IR drop at the MBIST load | 0.5% of the 2% | 0.045% | lane sign-off, run 26 |
 | lane utilization | 52% within 2 points | 54.0%, at the top of the band | `check_floorplan.py --final`, run 22 |
 | lane hold buffers | under 10% of cell area | 1.31% (553 cells) | `scripts/hold_buffers.py`, run 22 |
 | top sign-off, four modes, both corners | SIGNOFF PASS | PASS (31 checks on the release bars, 30 in the recorded run) | top sign-off, run 21 |
@@ -103,7 +102,7 @@ hierarchy figures from run 21, as each row says.
 | hand-off views read back | every view read by its tool | pass (GDS, LEF, Liberty at three corners in two modes, netlists with the SDC of each mode) | `scripts/handoff_readback.py`, run 21 |
 
 Runs are recorded in [runs/](runs/index.rst), and the sign-off figures of
-both levels in `runs/signoff.csv`: the lane's from run 22's recorded run (the records of runs 24 and 25 wrote the same figures),
+both levels in `runs/signoff.csv`: the lane's from run 26's recorded run,
 the top's from run 21's.
 
 ## RTL freeze
@@ -140,10 +139,16 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
 
 * drm_top is not signed off on the current RTL (9218216), and the
   project's checks that read both levels' final data were not run on it
-  (record: runs/run25_west_end.rst). The flow changes of run 25 (tree
-  buffers, port chains, chain ends, ECO reach, congested ECO routes and
-  diode names) have not yet run together from an empty build folder, and
-  no ECO round of the top has finished on them.
+  (record: runs/run26_release.rst). Run 26's top took the whole flow of
+  run 25 from an empty build folder through its first ECO round, and no
+  later round has finished on a clock tree without the trunk detour.
+* The ECO rounds' congested global route may send a signal net that is
+  routed again for its violations a long way round: run 26's first round
+  routed spine nets along the die's south edge. Only clock nets keep their
+  guides, and the later rounds' timing repair is left to buffer the rest.
+* The supply pins of the port chain buffers are joined in the ECO rounds
+  on run 26's top, and at global placement from 791b4ce on. No top has
+  been placed from an empty folder with the change.
 * The spine's first 500 um stay at 77 to 88% after the tree stage, and
   most routing violations left by detailed routing lie there. Two
   partial blockages during placement made room there but drew the TFCI
