@@ -472,10 +472,10 @@ built. Area is the standard-cell area of the scanned netlist.
    * - `run 26 <run26_release.rst>`_
      - drm_top
      - 9218216
-     - same make; detailed route 928 violations after 8 passes; first ECO round routed to 22 violations with the clock trunk detoured (-5.49 ns at the second round's start); first round started again at fbfd044
-     - +0.38 after global route, -5.49 at the second ECO round's start
+     - same make; detailed route 928 violations after 8 passes; first ECO round routed to 22 violations with the clock trunk detoured (-5.49 ns at the second round's start); first round again at fbfd044 with clock nets on their guides: 499 violations, -5.17 ns at the second round's start from detoured new nets; stopped
+     - +0.38 after global route, -5.17 at the second ECO round's start
      - 0.00 after global route
-     - -0.45 at the second ECO round's start
+     - -0.20 at the second ECO round's start
      - 0
-     - 928 after detailed routing, 22 after the first ECO round
+     - 928 after detailed routing, 499 after the first ECO round
      - not judged

@@ -1,5 +1,5 @@
 Run 26: both levels from an empty build folder on the RTL of 9218216
-===================================================================
+====================================================================
 
 This run took both levels from an empty build folder through ``make
 signoff`` with every flow change of run 25 in place. The RTL of both levels
@@ -56,6 +56,13 @@ started in a clean clone with an empty build folder at 194de18 at 03:20.
      - fbfd044
      - the second round starts at -5.49 ns; make is stopped, and goes on
        from the first round with clock nets kept on their guides
+   * - 07:53
+     - fbfd044
+     - the first round ends again, with 499 routing violations; the
+       second round starts at -5.17 ns with the clocks in place
+   * - 07:56
+     - fbfd044
+     - make is stopped
 
 .. image:: images/run26_drm_top.png
 
@@ -182,6 +189,47 @@ unchanged, now keeps the guides that it was routed on, where the round's
 global route may end congested (fbfd044). The release's make was stopped
 at 06:50 in the second round, the first round's results were moved aside,
 and make went on from the first round with the change.
+
+The first round again
+---------------------
+
+The first round ran again from 06:51 to 07:53 with the change. It kept
+104 clock nets on their guides. Its first detailed route ended at 107
+violations (first attempt: 1), the antenna repair put 231 and then 13
+diodes on the nets, and the round ended with 499 routing violations and
+no antenna violation. The second round found the clocks where the first
+round had left them, but the setup slack no better:
+
+.. code-block:: text
+
+   clock_trim: clock_tap_0 4.594 to 5.318 ns
+   12_eco_timing: setup -5.171 ns, hold -0.201 ns, 90 electrical, 499 routing and 41 antenna violations, repaired
+
+The worst path on the first round's wires runs through two nets that the
+round made itself, each driven by one of its new buffers and each over
+1.2 pF:
+
+.. code-block:: text
+
+   Fanout    Cap    Slew   Delay     Time
+        8  1.347   0.170   0.242    6.833 v eco_weak_driver_buffer_564/X (sg13g2_buf_8)
+        1  0.007   0.872   3.885   10.718 ^ _36436_/Y (sg13g2_a221oi_1)
+        1  1.270   0.231   0.253   11.396 ^ eco_weak_driver_buffer_351/X (sg13g2_buf_8)
+        1  0.011   0.170   2.739   14.135 ^ place12137/X (sg13g2_buf_4)
+   ...
+   u_symbol_input.read_pointer[1] to u_symbol_input.in_count[2]: slack -5.09 ns
+
+The pins of the first net (``net14093``, 9 pins) span x = 59 to 960 um
+along the spine, and its 169 guides reach x = 2,153 um and the die's south
+edge. The second (``net12138``, 2 pins, x = 55 to 1,329 um) has 117 guides
+that reach x = 2,153 um and the die's north edge. The round's congested
+global route, which is the same in both attempts, reports 103 gcells over
+capacity, 52 of them in the spine's first 500 um and 16 along the die's
+south edge. Nets that a round creates have no guides of their own to keep,
+so the change above does not reach them. The likely cause is the lack of
+routing room at the spine's west end once the round's cells are added,
+which run 25 could not make at placement. The release's make was stopped
+at 07:56 in the second round.
 
 Not run
 -------

@@ -34,9 +34,12 @@ rounds while it ran (record: runs/run26_release.rst):
   detailed routing). Its first ECO round routed to 22 violations, but its
   congested global route sent the clock trunk net `clock_trunk_net_2`
   along the die's south edge, and the second round read -5.49 ns with
-  every top register clocked 2.5 ns late. The first round was started
-  again with a change that keeps such a clock net on its own guides
-  (fbfd044), and had not finished when the session's work was landed.
+  every top register clocked 2.5 ns late. The first round was run again
+  with a change that keeps such a clock net on its own guides (fbfd044).
+  The clocks then stayed in place, but the round ended with 499 routing
+  violations, and the second round read -5.17 ns on new nets of the first
+  round that its congested global route had sent round the die. The top
+  was not taken further.
 * Three faults of the ECO rounds were found and mended on the way: diodes
   renamed between two detailed routes of a session (DRT-1231), an antenna
   repair refused as congested (DRT-0352), and 144 port chain buffers with
@@ -141,11 +144,14 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
   project's checks that read both levels' final data were not run on it
   (record: runs/run26_release.rst). Run 26's top took the whole flow of
   run 25 from an empty build folder through its first ECO round, and no
-  later round has finished on a clock tree without the trunk detour.
-* The ECO rounds' congested global route may send a signal net that is
-  routed again for its violations a long way round: run 26's first round
-  routed spine nets along the die's south edge. Only clock nets keep their
-  guides, and the later rounds' timing repair is left to buffer the rest.
+  later round has finished.
+* The top's first ECO round ends its global route with 103 gcells over
+  capacity, 52 of them in the spine's first 500 um, and sends nets that it
+  creates or routes again a long way round (run 26: two nets of the symbol
+  input over 1.2 pF each, guides to the die's edges, -5.09 ns). Clock nets
+  routed again for their violations alone keep their guides; other nets
+  have none to keep. Room for routing at the spine's west end is the open
+  problem of the top's layout.
 * The supply pins of the port chain buffers are joined in the ECO rounds
   on run 26's top, and at global placement from 791b4ce on. No top has
   been placed from an empty folder with the change.
