@@ -231,6 +231,21 @@ routing room at the spine's west end once the round's cells are added,
 which run 25 could not make at placement. The release's make was stopped
 at 07:56 in the second round.
 
+What the first round adds
+-------------------------
+
+A comparison of the cell positions in the routed top and after the first
+round (both attempts place alike) shows where the round's room goes. No
+cell that existed before moved more than 46 um. The round added 798 cells
+besides diodes, 727 of them sg13g2_buf_8, and 635 of those are the weak
+driver buffers that the round puts on drivers slower than 0.4 ns at under
+0.3 ns of slack on the routed wires. 329 of the new cells lie in the
+spine's first 500 um, which stood at 77 to 88% after the tree stage. The
+round's largest move (538 um) was one of these new cells. The weak-driver
+step's buffer size and its reach in that area are the first things to
+change in the next top pass, before the global route of the round is
+judged again.
+
 Not run
 -------
 
