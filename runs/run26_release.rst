@@ -241,10 +241,36 @@ besides diodes, 727 of them sg13g2_buf_8, and 635 of those are the weak
 driver buffers that the round puts on drivers slower than 0.4 ns at under
 0.3 ns of slack on the routed wires. 329 of the new cells lie in the
 spine's first 500 um, which stood at 77 to 88% after the tree stage. The
-round's largest move (538 um) was one of these new cells. The weak-driver
-step's buffer size and its reach in that area are the first things to
-change in the next top pass, before the global route of the round is
-judged again.
+round's largest move (538 um) was one of these new cells. One diagnostic trial ran the first round on the release's routed top as
+far as its global route, with the weak-driver step switched off in an
+uncommitted copy of the settings (``eco_weak_slew`` 100 ns, at fbfd044):
+
+.. list-table::
+   :header-rows: 1
+
+   * - first round
+     - weak-driver buffers
+     - setup before the round's repair
+     - cells new, resized or moved
+     - gcells over capacity (first 500 um / south edge)
+   * - release
+     - 635
+     - +0.348 ns
+     - 1,843
+     - 103 (52 / 16)
+   * - trial
+     - 0
+     - -1.520 ns
+     - 788
+     - 33 (18 / 0)
+
+The weak-driver buffers thus cause most of the round's congestion, and
+they also carry most of its setup repair: 462 of the 635 drivers had
+negative slack on the route stage's wires, although the global route had
+read +0.38 ns. The routed wires at the spine's west end are slower than the
+global route expects, which points back to the room for routing there. The
+trial was stopped after its global route, and its figures were not used
+for anything else.
 
 Not run
 -------
