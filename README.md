@@ -150,8 +150,11 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
   creates or routes again a long way round (run 26: two nets of the symbol
   input over 1.2 pF each, guides to the die's edges, -5.09 ns). Clock nets
   routed again for their violations alone keep their guides; other nets
-  have none to keep. Room for routing at the spine's west end is the open
-  problem of the top's layout.
+  have none to keep. Most of that congestion comes from the round's 635
+  weak-driver buffers (sg13g2_buf_8), and 462 of their drivers had
+  negative slack on the route stage's wires, which were slower at the
+  spine's west end than the global route's +0.38 ns. Room for routing
+  there is the open problem of the top's layout.
 * The supply pins of the port chain buffers are joined in the ECO rounds
   on run 26's top, and at global placement from 791b4ce on. No top has
   been placed from an empty folder with the change.
