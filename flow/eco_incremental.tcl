@@ -336,6 +336,57 @@ if {!$converged} {
     }
     global_route {*}$global_args
 
+    # DETOURS
+    # The congested global route can send a net far around its pins. In run 26's first round two nets of
+    # the round's own buffers, with pins along the spine, got guides to the die's edges and over 1.2 pF
+    # each. A cleared net whose guides reach further than eco_guide_reach beyond its pins gets the box
+    # of its pins, a gcell wider, on every layer up to its highest signal layer instead.
+    if {[info exists eco_guide_reach]} {
+        set reach [ord::microns_to_dbu $eco_guide_reach]
+        set gcell [ord::microns_to_dbu $eco_guide_margin]
+        set guide_layers {}
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} continue
+            lappend guide_layers $layer
+            if {[$layer getName] eq [lindex [split $signal_layers -] end]} break
+        }
+        set detoured 0
+        set farthest 0
+        dict for {name net} $touched {
+            if {[dict exists $guided_clock_nets $name]} continue
+            set guides [$net getGuides]
+            if {[llength $guides] == 0} continue
+            set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+            set pin_box [lindex $pins 0]
+            lassign [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] x0 y0 x1 y1
+            foreach box $pins {
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+            set beyond 0
+            foreach guide $guides {
+                set box [$guide getBox]
+                set beyond [expr {max($beyond, $x0 - [$box xMin], $y0 - [$box yMin], [$box xMax] - $x1, [$box yMax] - $y1)}]
+            }
+            set farthest [expr {max($farthest, $beyond)}]
+            if {$beyond <= $reach} continue
+            $net clearGuides
+            set box [odb::Rect]
+            $box init [expr {$x0 - $gcell}] [expr {$y0 - $gcell}] [expr {$x1 + $gcell}] [expr {$y1 + $gcell}]
+            foreach layer $guide_layers upper [concat [lrange $guide_layers 1 end] [lindex $guide_layers end]] {
+                set guide [odb::dbGuide_create $net $layer $upper $box 0]
+                $guide setIsConnectedToTerm [expr {$layer eq [lindex $guide_layers 0]}]
+            }
+            puts [format "%s: %s guided over its pins, its global route reached %.0f um beyond them" $to $name \
+                [ord::dbu_to_microns $beyond]]
+            incr detoured
+        }
+        puts [format "%s: %d nets guided over their pins, farthest global route %.0f um beyond its pins" $to $detoured \
+            [ord::dbu_to_microns $farthest]]
+    }
+
     dict for {name guides} $kept_guides {
         set net [$block findNet $name]
         $net clearGuides

@@ -148,3 +148,5 @@ set eco_displacement $legal_displacement
 # had none. The detailed router takes such guides as a hint, and the round's own routing violations are
 # routed again by the next round, so the global route may end congested.
 set eco_allow_congestion 1
+set eco_guide_reach 100.0
+set eco_guide_margin 7.2
