@@ -268,14 +268,7 @@ if {!$converged} {
     puts "$to: $pins_only cells kept their master and place, with only their changed pins' nets routed again"
 
     # The route before this one stopped with violations that its last passes did not move (38 on 21 nets
-    # after run 11's ECO), so the nets that they name are routed again too. Where the global route may
-    # end congested, a clock net among them whose pins are unchanged keeps its guides. In run 26's first
-    # top round the trunk net clock_trunk_net_2, 640 um long and named by one short to VDD, was routed
-    # again through the west column and along the south edge, and every register of the top clocked
-    # 2.76 ns later.
-    set keep_clock_guides [expr {[info exists eco_allow_congestion] && $eco_allow_congestion}]
-    set cell_nets $touched
-    set guided_clock_nets {}
+    # after run 11's ECO), so the nets that they name are routed again too.
     set report [open $build/reports/$previous_drc]
     foreach line [split [read $report] "\n"] {
         if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
@@ -291,13 +284,9 @@ if {!$converged} {
             if {[$net getSigType] in {SIGNAL CLOCK}} {
                 dict set touched [$net getName] $net
             }
-            if {$keep_clock_guides && [$net getSigType] eq "CLOCK" && ![dict exists $cell_nets [$net getName]]} {
-                dict set guided_clock_nets [$net getName] $net
-            }
         }
     }
     close $report
-    puts "$to: [dict size $guided_clock_nets] clock nets routed again on their own guides"
 
     set cleared 0
     dict for {name net} $touched {
@@ -309,11 +298,11 @@ if {!$converged} {
     puts "$to: [llength $changed] cells new, resized or moved, $cleared nets routed again"
 
     # GUIDES
-    # The new global route serves the cleared nets alone. Every kept net, and every clock net above,
-    # gets back the guides that its wires were routed on.
+    # The new global route serves the cleared nets alone. Every kept net gets back the guides that its
+    # wires were routed on.
     set kept_guides [dict create]
     foreach net [$block getNets] {
-        if {[dict exists $touched [$net getName]] && ![dict exists $guided_clock_nets [$net getName]]} continue
+        if {[dict exists $touched [$net getName]]} continue
         set guides {}
         foreach guide [$net getGuides] {
             lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
@@ -337,10 +326,13 @@ if {!$converged} {
     global_route {*}$global_args
 
     # DETOURS
-    # The congested global route can send a net far around its pins. In run 26's first round two nets of
-    # the round's own buffers, with pins along the spine, got guides to the die's edges and over 1.2 pF
-    # each. A cleared net whose guides reach further than eco_guide_reach beyond its pins gets the box
-    # of its pins, a gcell wider, on every layer up to its highest signal layer instead.
+    # The congested global route can send a net far around its pins. In run 26's first top round it took
+    # the trunk net clock_trunk_net_2 (two pins 640 um apart) along the die's south edge, which made every
+    # top register 2.76 ns late, and two nets of the round's own buffers to the die's edges. Kept on its
+    # old guides, each clock net named by a violation stayed in place, but the round's first detailed
+    # route ended at 107 violations instead of 1. A cleared net whose guides reach further than
+    # eco_guide_reach beyond its pins gets the box of its pins, a gcell wider, on every layer up to its
+    # highest signal layer instead.
     if {[info exists eco_guide_reach]} {
         set reach [ord::microns_to_dbu $eco_guide_reach]
         set gcell [ord::microns_to_dbu $eco_guide_margin]
@@ -353,7 +345,6 @@ if {!$converged} {
         set detoured 0
         set farthest 0
         dict for {name net} $touched {
-            if {[dict exists $guided_clock_nets $name]} continue
             set guides [$net getGuides]
             if {[llength $guides] == 0} continue
             set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
