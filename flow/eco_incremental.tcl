@@ -117,7 +117,9 @@ if {$mode eq "func"} {
     if {[info exists eco_port_buffer]} {
         buffer_bare_inputs $name_prefix $eco_port_buffer
     }
-    buffer_weak_drivers $name_prefix $eco_weak_buffer $eco_weak_slew $eco_weak_slack
+    if {![info exists eco_weak_skip] || $to ni $eco_weak_skip} {
+        buffer_weak_drivers $name_prefix $eco_weak_buffer $eco_weak_slew $eco_weak_slack
+    }
     global_connect
 }
 

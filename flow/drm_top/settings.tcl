@@ -139,6 +139,11 @@ set eco_port_buffer sg13g2_buf_16
 set eco_weak_buffer sg13g2_buf_8
 set eco_weak_slew 0.4
 set eco_weak_slack 0.3
+# The first round reads the route stage's wires, which still carry the detailed route's 928 violations
+# at the spine's west end. Its weak-driver step put 635 buffers there and left 103 gcells over capacity
+# in the round's global route, against 33 without the step (run 26), so that step waits for the second
+# round's wires.
+set eco_weak_skip {11_eco}
 # Repair puts long-wire buffers on the straight line over a lane, up to 900 um from the nearest row, and
 # four of run 24's 54 cells that the first round could not place were such buffers. Legalization takes
 # each cell to the nearest free site, so the die-wide reach moves a cell far only where it must.
