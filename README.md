@@ -20,30 +20,29 @@ the notes for chip integration are
 
 ## Status
 
-The top's RTL changed at commit 9218216 for two TFCI faults (see RTL
-freeze), so the top is not signed off on its current RTL. Run 26 started
-`make signoff` from an empty build folder at 194de18 and changed the ECO
-rounds while it ran (record: runs/run26_release.rst):
+The RTL of 9218216 mends five faults found at the top's ports (design
+review rows R29 to R33, see RTL freeze). The last layout of the top that
+finished, and the last hand-off, are those of run 21 on the RTL of
+ae12579, which has all five faults. No top on the current RTL has been
+signed off yet. Run 27 started `make signoff` from an empty build folder at
+60eec4c and changed the top's ECO rounds while the lane ran (record:
+runs/run27_release.rst):
 
 * drm_lane gives SIGNOFF PASS in all four modes at both corners, in a
-  recorded run at fec55f9 of its final stage `12_eco_timing` (setup
-  +0.150 ns, hold +0.070 ns, 29 checks), with each chain ending on the
-  register nearest its `scan_out` pin.
-* drm_top is not signed off. Its route stage repeated run 25's top trial
+  recorded run of its final stage `12_eco_timing` (setup +0.150 ns, hold
+  +0.070 ns, 29 checks), with every figure equal to run 26's.
+* drm_top is not signed off. Its route stage repeated run 26's figures
   (+0.38 ns without overflow at global route, 928 violations after
-  detailed routing). Its first ECO round routed to 22 violations, but its
-  congested global route sent the clock trunk net `clock_trunk_net_2`
-  along the die's south edge, and the second round read -5.49 ns with
-  every top register clocked 2.5 ns late. The first round was run again
-  with a change that keeps such a clock net on its own guides (fbfd044).
-  The clocks then stayed in place, but the round ended with 499 routing
-  violations, and the second round read -5.17 ns on new nets of the first
-  round that its congested global route had sent round the die. The top
-  was not taken further.
-* Three faults of the ECO rounds were found and mended on the way: diodes
-  renamed between two detailed routes of a session (DRT-1231), an antenna
-  repair refused as congested (DRT-0352), and 144 port chain buffers with
-  open supply pins (ODB-0383).
+  detailed routing, 906 of them in the spine's first 500 um). Its first
+  ECO round was run twice with a guard that gives a net sent far from its
+  pins by the round's global route the box of its pins (14c68df). With
+  the round's weak-driver buffers the guard caught 149 nets, the clock
+  trunk among them, and the round's detailed route ended at 1,566
+  violations. Without those buffers (2f4708c) the round read -1.520 ns
+  before its repair and the guard caught 119 nets. ROUND2_RESULT
+* The TFCI store drives or receives 48.7% of the routing demand in the
+  spine's first 650 um, its 64 entry clocks alone 10.7%. That region
+  stands at 85 to 90% cell density after global routing.
 * The project's checks on the final data of both levels (flat timing,
   clock across the hierarchy, scan shift through 20 chains, MBIST from the
   TAP, the four-state run, chains, scan hand-off, antenna deck) and the
@@ -54,8 +53,9 @@ signed off and the hand-off was written and read back. Its top figures are
 kept in the table below, marked as such.
 
 Lane figures are from run 26's recorded lane sign-off where a row names
-run 26, from run 22 otherwise, and top and hierarchy figures from run 21,
-as each row says.
+run 26 (run 27's recorded run gave the same figures), from run 22
+otherwise. Top and hierarchy figures are from run 21, on the RTL of
+ae12579, as each row says.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -142,26 +142,26 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
 
 * drm_top is not signed off on the current RTL (9218216), and the
   project's checks that read both levels' final data were not run on it
-  (record: runs/run26_release.rst). Run 26's top took the whole flow of
-  run 25 from an empty build folder through its first ECO round, and no
-  later round has finished.
-* The top's first ECO round ends its global route with 103 gcells over
-  capacity, 52 of them in the spine's first 500 um, and sends nets that it
-  creates or routes again a long way round (run 26: two nets of the symbol
-  input over 1.2 pF each, guides to the die's edges, -5.09 ns). Clock nets
-  routed again for their violations alone keep their guides; other nets
-  have none to keep. Most of that congestion comes from the round's 635
-  weak-driver buffers (sg13g2_buf_8), and 462 of their drivers had
-  negative slack on the route stage's wires, which were slower at the
-  spine's west end than the global route's +0.38 ns. Room for routing
-  there is the open problem of the top's layout.
-* The supply pins of the port chain buffers are joined in the ECO rounds
-  on run 26's top, and at global placement from 791b4ce on. No top has
-  been placed from an empty folder with the change.
-* The spine's first 500 um stay at 77 to 88% after the tree stage, and
-  most routing violations left by detailed routing lie there. Two
-  partial blockages during placement made room there but drew the TFCI
-  store under the TFCS memory and broke the global route, so none is kept.
+  (record: runs/run27_release.rst). No top ECO round on this RTL has yet
+  ended in a database that the next round can close.
+* The top's first ECO round routes its cleared nets with a global route of
+  every net that may end congested. That route sends some of them far
+  round their pins (run 27: 149 nets with the round's weak-driver buffers,
+  119 without, up to 1,776 um beyond their pins, the clock trunk net
+  among them). Routed there, they cost up to 5 ns (run 26). Held to their
+  pins' box by the guard of 14c68df, they leave the round's detailed route
+  with 1,566 violations with the weak-driver buffers. A global route of
+  the cleared nets alone around the kept nets' guides (`read_guides` with
+  incremental routing) has not been tried.
+* The spine's first 650 um hold the TFCI store, which drives or receives
+  48.7% of the routing demand there (run 27's routed top), and stand at 85
+  to 90% cell density after global routing, against 62 to 68% in the
+  spine's middle. The route stage leaves 906 of its 928 violations there.
+  Two partial blockages during placement made room there but drew the
+  TFCI store under the TFCS memory and broke the global route (run 25),
+  and a site of padding on every cell raised the region's density in a
+  trial placement, since the store's registers are wide cells, so neither
+  is kept.
 * The top's route stage depends on the thread count. Trials at another
   thread count than the release run's are only a guide.
 * `tfci_timeout_top` checks the time-out at the top of `TFCI_TIMEOUT` by
