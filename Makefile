@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 LANE := $(BUILD)/drm_lane

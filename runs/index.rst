@@ -479,3 +479,23 @@ built. Area is the standard-cell area of the scanned netlist.
      - 0
      - 928 after detailed routing, 499 after the first ECO round
      - not judged
+   * - `run 27 <run27_release.rst>`_
+     - drm_lane
+     - 2091044 (lane RTL), bench on 9218216
+     - make from an empty build folder at 60eec4c, second ECO round at 14c68df; recorded sign-off PASS (29 checks), every figure equal to run 26
+     - +0.150
+     - 0.00
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 691,735
+   * - `run 27 <run27_release.rst>`_
+     - drm_top
+     - 9218216
+     - same make; route stage as in run 26 (928 violations); first ECO round with the detour guard (149 nets guided): 1,566 violations after its first detailed route, stopped in its antenna repair; first round again without weak-driver buffers: TOP_ROW_STAGE
+     - +0.38 after global route, -1.520 in the second attempt's first round before its repair
+     - 0.00 after global route
+     - -0.112 in the first ECO round before its repair
+     - 0
+     - TOP_ROW_DRC
+     - not judged
