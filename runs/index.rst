@@ -492,10 +492,10 @@ built. Area is the standard-cell area of the scanned netlist.
    * - `run 27 <run27_release.rst>`_
      - drm_top
      - 9218216
-     - same make; route stage as in run 26 (928 violations); first ECO round with the detour guard (149 nets guided): 1,566 violations after its first detailed route, stopped in its antenna repair; first round again without weak-driver buffers: TOP_ROW_STAGE
+     - same make; route stage as in run 26 (928 violations); first ECO round with the detour guard (149 nets guided): 1,566 violations after its first detailed route, stopped in its antenna repair; first round again without weak-driver buffers: 1,007 violations after its first detailed route, stopped in its antenna repair
      - +0.38 after global route, -1.520 in the second attempt's first round before its repair
      - 0.00 after global route
      - -0.112 in the first ECO round before its repair
      - 0
-     - TOP_ROW_DRC
+     - 928 after detailed routing; 1,566 and 1,007 after the first detailed route of the two first-round attempts
      - not judged

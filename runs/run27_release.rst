@@ -5,7 +5,8 @@ This run took both levels from an empty build folder on the RTL of
 9218216, which holds every port-fault mend (review rows R29 to R33). It
 changed the top's ECO rounds before they started: a net that a round's
 congested global route sends far from its pins is now guided over its own
-pins' box, and clock nets no longer keep their old guides.
+pins' box, and clock nets no longer keep their old guides. The first round
+was then run a second time without its weak-driver buffers.
 
 Release run
 -----------
@@ -63,6 +64,18 @@ lane's views at 00:31 (``make THREADS=12 build/drm_top/16_eco_check.odb``).
      - make is stopped in the round's antenna repair (4,252 violations in
        the second pass of its detailed route); the first round starts
        again without its weak-driver step
+   * - 03:18
+     - 2f4708c
+     - the round's global route: 33 gcells over capacity, 119 nets guided
+   * - 05:02
+     - 2f4708c
+     - the round's first detailed route ends with 1,007 violations; the
+       antenna repair puts 174 diodes on 60 nets, and the run is stopped
+       in the detailed route after it
+
+The top's route stage gave the same database as run 26's, whose record
+holds its picture. No new picture was drawn, because no later stage
+finished.
 
 The lane
 --------
@@ -199,3 +212,71 @@ change was not committed. The unpadded trial reached the tree stage
 (-0.11 ns on the placed lane's views), where the same columns read 78.8,
 84.0, 85.8 and 84.2%, with the TFCI store's 64 entry clocks on 320
 sg13g2_buf_8 (7,548 um2).
+
+First round without weak-driver buffers
+---------------------------------------
+
+The first round reads the route stage's wires, where the detailed route
+left 906 of its 928 violations at the spine's west end, and its weak-driver
+step had put 635 buffers there. The top's settings now skip that step in
+the first round (2f4708c), so that it acts on the second round's wires.
+The guard stays. The round ran again from the routed top at 03:12:
+
+.. code-block:: text
+
+   11_eco: setup -1.520 ns, hold -0.112 ns, 61 electrical, 928 routing and 54 antenna violations, repaired
+   11_eco: 788 cells new, resized or moved, 1063 nets routed again
+   11_eco: 119 nets guided over their pins, farthest global route 1776 um beyond its pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - first round
+     - cells new, resized or moved
+     - nets routed again
+     - gcells over capacity (first 500 um)
+     - nets guided (over 1,000 um)
+     - violations after the first detailed route
+   * - run 26, first attempt
+     - 1,843
+     - 1,516
+     - 103 (52)
+     - no guard
+     - 1
+   * - with weak-driver buffers and guard
+     - 1,843
+     - 1,516
+     - 103 (52)
+     - 149 (42)
+     - 1,566
+   * - without weak-driver buffers, with guard
+     - 788
+     - 1,063
+     - 33 (18)
+     - 119 (40)
+     - 1,007
+
+Without the step the round's global route had a third of the overflow, but
+it still sent 40 nets more than 1,000 um round their pins, and held to
+their pins' boxes they again left the detailed route far from clean. The
+guard therefore does not close the round in either form: the long detours
+are the global route's answer to a full west end, whichever set of nets it
+routes. The 1,007 violations (826 shorts, 180 spacing, one cut short) lie
+897 in the spine's first 500 um, and 337 of them name a guided net. The
+antenna repair then put 174 diodes on 60 nets, and the detailed route
+after it was still running when the run was stopped at the end of the
+session, so the second round's timing was not read in either attempt.
+
+What is open
+------------
+
+No top on the current RTL reached its second ECO round with a routed
+database that the round can close, so the top's sign-off, the project's
+checks on both levels' final data, the antenna deck and the hand-off were
+not run. Two directions follow from this run's figures. The round's global
+route could route the cleared nets alone, around the kept nets' guides
+loaded with ``read_guides``, instead of routing every net again and then
+restoring the kept ones, which is where the long detours arise. And the
+TFCI store, half of the routing demand at the west end, needs more room or
+fewer wires there; its 64 entry clocks, each on five tree buffers spread
+over the store's width, are the largest single part.

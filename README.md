@@ -25,7 +25,7 @@ review rows R29 to R33, see RTL freeze). The last layout of the top that
 finished, and the last hand-off, are those of run 21 on the RTL of
 ae12579, which has all five faults. No top on the current RTL has been
 signed off yet. Run 27 started `make signoff` from an empty build folder at
-60eec4c and changed the top's ECO rounds while the lane ran (record:
+60eec4c and changed the top's first ECO round twice (record:
 runs/run27_release.rst):
 
 * drm_lane gives SIGNOFF PASS in all four modes at both corners, in a
@@ -39,7 +39,10 @@ runs/run27_release.rst):
   the round's weak-driver buffers the guard caught 149 nets, the clock
   trunk among them, and the round's detailed route ended at 1,566
   violations. Without those buffers (2f4708c) the round read -1.520 ns
-  before its repair and the guard caught 119 nets. ROUND2_RESULT
+  before its repair, the guard caught 119 nets, and the round's detailed
+  route ended at 1,007 violations, 897 of them in the spine's first
+  500 um. The run was stopped in that round's antenna repair, so no
+  second round read the top's timing.
 * The TFCI store drives or receives 48.7% of the routing demand in the
   spine's first 650 um, its 64 entry clocks alone 10.7%. That region
   stands at 85 to 90% cell density after global routing.
@@ -148,10 +151,12 @@ lanes of 2,087.04 x 922.32 um, and joins the limits as the outline.
   every net that may end congested. That route sends some of them far
   round their pins (run 27: 149 nets with the round's weak-driver buffers,
   119 without, up to 1,776 um beyond their pins, the clock trunk net
-  among them). Routed there, they cost up to 5 ns (run 26). Held to their
-  pins' box by the guard of 14c68df, they leave the round's detailed route
-  with 1,566 violations with the weak-driver buffers. A global route of
-  the cleared nets alone around the kept nets' guides (`read_guides` with
+  among them). Routed there, they cost up to 5 ns (run 26). With the
+  guard of 14c68df holding them to their pins' box, the round's first
+  detailed route ends at 1,566 violations with the round's weak-driver
+  buffers and at 1,007 without them (2f4708c), mostly in the spine's first
+  500 um, against 1 without the guard (run 26). A global route of the
+  cleared nets alone around the kept nets' guides (`read_guides` with
   incremental routing) has not been tried.
 * The spine's first 650 um hold the TFCI store, which drives or receives
   48.7% of the routing demand there (run 27's routed top), and stand at 85
