@@ -43,15 +43,15 @@ lane's views at 00:31 (``make THREADS=12 build/drm_top/16_eco_check.odb``).
      - e0bfe6e
      - the top's global route ends without overflow at +0.38 ns (4.80 m
        of wire), as in run 26
-   * - 01:03
+   * - 00:59
      - e0bfe6e
      - lane SIGNOFF PASS (29 checks), recorded; every figure in
        ``runs/signoff.csv`` equals run 26's
-   * - 01:55
+   * - 01:50
      - e0bfe6e
      - the top's detailed route ends with 928 violations after 8 passes,
        as in run 26; the first ECO round starts
-   * - 02:05
+   * - 01:55
      - e0bfe6e
      - the round's global route; the guard gives 149 cleared nets the box
        of their pins, ``clock_trunk_net_2`` among them
